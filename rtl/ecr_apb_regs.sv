@@ -177,16 +177,17 @@ module ecr_apb_regs (
   // Bandwidth change
   // A switch accepted over APB is kept through an APB reset alone, as the
   // core keeps its own state then. Its request therefore clears only while
-  // both resets are asserted, like the switch's selection. Its input cannot
-  // change while the APB reset is asserted, so the unsynchronized release is
-  // harmless.
+  // both resets are asserted, like the switch's selection. A write loads it
+  // only once the synchronized APB reset has released, because a transfer
+  // whose setup phase falls in the last cycles of that reset is answered
+  // later and must then see BUSY low.
   always_ff @(posedge clock or negedge reset_both_n) begin
     if (!reset_both_n) begin
       switch_request <= 1'b0;
       switch_plan <= 1'b0;
     end else if (switch_request && !switch_idle_seen) begin
       switch_request <= 1'b0;
-    end else if (bandwidth_write && !busy && apb_pwdata[0] != plan_in_use) begin
+    end else if (reset_n && bandwidth_write && !busy && apb_pwdata[0] != plan_in_use) begin
       switch_request <= 1'b1;
       switch_plan <= apb_pwdata[0];
     end
