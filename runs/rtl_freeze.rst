@@ -62,8 +62,9 @@ kept apart, and ``memory -nowiden -nordff``     pass    0                pass   
 Changes after the freeze
 ------------------------
 
-Three RTL changes went in after the freeze, each with its reason. All are
-in ``ecr_clock_switch`` and the top, and run 20 is their first layout.
+Four RTL changes went in after the freeze, each with its reason. The first
+three are in ``ecr_clock_switch`` and the top, and run 20 is their first
+layout. The fourth is in ``ecr_apb_regs``, and run 21 is its first layout.
 
 ================================================ ===================================================
 Change                                           Reason
@@ -74,6 +75,10 @@ B side's synchronizers, ``enable_b_q`` and       gate-level run ``scan`` hung af
 ``enable_b_q`` that func7 times                  timed by no mode (review S5)
 osc_b on the combiner's input C, scan_clk on B   func7's root read 8 ps less rise minus fall than
                                                  func8's on run 17, against the clock budget
+``switch_request`` loads only once the           the netlist switch test on run 20 saw a BANDWIDTH
+synchronized APB reset has released              write in the first ``pclk`` cycle after an APB
+                                                 reset alone complete with ``apb_pslverr`` high
+                                                 although the switch took place
 ================================================ ===================================================
 
 The synthesis that keeps registers apart is in the flow from run 19 on, and
