@@ -219,7 +219,11 @@ because the pilot history must fill first.
        cycle after release and after it return the reset values and the
        7 MHz plan, ``rx_clk`` keeps the ``osc_b`` period, and the whole case
        still compares sample for sample. After the case, CANCELLER is written
-       and must keep its value across a second APB reset.
+       and must keep its value across a second APB reset. Last, with
+       ``osc_a_clk`` running again, a BANDWIDTH write of 8 MHz whose setup
+       phase falls in the first ``pclk`` cycle after another APB reset ends
+       without ``apb_pslverr``, and BUSY clears with the 8 MHz plan and the
+       ``osc_a`` period on ``rx_clk``.
      - R4, reset of one domain alone
    * - ``both_resets``
      - func7

@@ -167,18 +167,24 @@ module haboob_ecr_tb;
   initial begin
     osc_a_clk = 1'b0;
     #0.8;
-    while (!osc_a_hold || osc_a_clk) begin
-      #(osc_a_period_ns / 2.0);
-      osc_a_clk = ~osc_a_clk;
+    forever begin
+      while (!osc_a_hold || osc_a_clk) begin
+        #(osc_a_period_ns / 2.0);
+        osc_a_clk = ~osc_a_clk;
+      end
+      wait (!osc_a_hold);
     end
   end
 
   initial begin
     osc_b_clk = 1'b0;
     #2.3;
-    while (!osc_b_hold || osc_b_clk) begin
-      #(OSC_B_PERIOD_NS / 2.0);
-      osc_b_clk = ~osc_b_clk;
+    forever begin
+      while (!osc_b_hold || osc_b_clk) begin
+        #(OSC_B_PERIOD_NS / 2.0);
+        osc_b_clk = ~osc_b_clk;
+      end
+      wait (!osc_b_hold);
     end
   end
 
@@ -867,9 +873,9 @@ module haboob_ecr_tb;
     checks_on = 1'b1;
   endtask
 
-  // The oscillator that the core does not use is stopped in runs that never
-  // switch to it, because each of its edges costs as much simulation time as
-  // a core edge.
+  // The oscillator that the core does not use is stopped low until the run
+  // needs it again, because each of its edges costs as much simulation time
+  // as a core edge. Clearing its hold restarts it half a period later.
   task automatic stop_unused_oscillator(input bit plan);
     if (plan)
       osc_a_hold = 1'b1;
@@ -1180,6 +1186,19 @@ module haboob_ecr_tb;
     #(DRIVE_DELAY_NS);
     apb_presetn = 1'b1;
     check_register(ADDR_CANCELLER, '1, CANCELLER_OTHER, "CANCELLER across an APB reset", 1'b1);
+
+    // Switch written right after an APB reset
+    osc_a_hold = 1'b0;
+    @(posedge pclk);
+    #(DRIVE_DELAY_NS);
+    apb_presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    #(DRIVE_DELAY_NS);
+    apb_presetn = 1'b1;
+    $display("BANDWIDTH write of 8 MHz in the first cycle after an APB reset");
+    apb_write(ADDR_BANDWIDTH, 32'h0, 1'b0, 1'b1);
+    wait_not_busy(1'b0, "after a switch written in the first cycle after an APB reset");
+    check_period(osc_a_period_ns, "after a switch written in the first cycle after an APB reset");
   endtask
 
   task automatic run_both_resets();
