@@ -434,24 +434,42 @@ proc add_buffer {name master input_net location} {
 }
 
 set tap_count 0
-foreach input $detached {
-    lassign [$input getAvgXY] found x y
-    set nearest ""
-    foreach inst $leaf_buffers {
-        lassign [$inst getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $inst
-            set nearest_distance $distance
-        }
-    }
-    set branch [[$nearest findITerm A] getNet]
+# A tap buffer never hangs on a free tap's own net. The tap's buf_4 was
+# chosen for its rise and fall on the light load of one tree buffer, and a
+# long wire to a tap buffer there made its branch up to 35 ps more uneven.
+# Such a pin takes the next nearest leaf buffer instead.
+proc tap_branch {leaf} {
+    global tap_loads cts_cluster_size
+    set branch [[$leaf findITerm A] getNet]
     while {$tap_loads($branch) >= $cts_cluster_size} {
         set driver [[$branch getFirstOutput] getInst]
         if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
-            error "no buffered tree net has a load to spare for [[$input getInst] getName]"
+            return ""
         }
         set branch [[$driver findITerm A] getNet]
+    }
+    if {[string match clktap_* [[[$branch getFirstOutput] getInst] getName]]} {
+        return ""
+    }
+    return $branch
+}
+foreach input $detached {
+    lassign [$input getAvgXY] found x y
+    set candidates {}
+    foreach inst $leaf_buffers {
+        lassign [$inst getLocation] leaf_x leaf_y
+        lappend candidates [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $inst]
+    }
+    set branch ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate nearest_distance nearest
+        set branch [tap_branch $nearest]
+        if {$branch ne ""} {
+            break
+        }
+    }
+    if {$branch eq ""} {
+        error "no buffered tree net has a load to spare for [[$input getInst] getName]"
     }
     incr tap_loads($branch)
     # The tap buffer stands at the pin, and the skew balancing below gives
@@ -606,7 +624,10 @@ proc report_sink_times {label times} {
     puts [format "%s: %d sinks, late arrival %.3f to %.3f ns, median %.3f" $label [llength $times] \
         [lindex $times 0] [lindex $times end] [lindex $times [expr {[llength $times] / 2}]]]
 }
-set pad_inverter sg13g2_inv_2
+# An inv_2 ahead of the inv_8 made the falling edge about 11 ps slower than
+# the rising one for each pair at the slow corner, and an inv_4 makes it 2 to
+# 5 ps slower, so the padded free branches stay near the gated ones.
+set pad_inverter sg13g2_inv_4
 set pad_driver sg13g2_inv_8
 set pad_count 0
 set balance_clock core

@@ -101,7 +101,9 @@ set cts_wire_layer Metal4
 set pad_pair_delay 0.1
 set balance_margin 0.1
 set sram_clock_lead 0.2
-set setup_margin 0.05
+# Run 20 lost 41 ps of setup between the tree stage's estimate and sign-off's
+# extracted timing, so the tree stage repairs to twice that.
+set setup_margin 0.1
 set hold_margin 0.1
 set design_margin 50
 # About one slow-corner insertion delay, with a fast-corner delay above that corner's tree
