@@ -7,7 +7,7 @@ south. This note gives the chip team what it needs to place, power, clock,
 time and test the block. The ports and registers are described in the
 interface description, and the design in the specification.
 
-Figures that come from a layout name its run in the run table. Run 20 is
+Figures that come from a layout name its run in the run table. Run 22 is
 the closing layout.
 
 Outline and pins
@@ -96,15 +96,15 @@ whole die, from ``scripts/layer_density.py`` on the GDS.
 =========== ======= =================== ======
 Layer       Density Kit's global limits Run
 =========== ======= =================== ======
-Activ       31.7%   35% to 55%          20
-GatPoly     23.2%   at least 15%        20
-Metal1      27.0%   35% to 60%          20
-Metal2      18.1%   35% to 60%          20
-Metal3      20.7%   35% to 60%          20
-Metal4      19.3%   35% to 60%          20
-Metal5      22.1%   35% to 60%          20
-TopMetal1   11.6%   25% to 70%          20
-TopMetal2   0%      25% to 70%          20
+Activ       31.7%   35% to 55%          22
+GatPoly     23.1%   at least 15%        22
+Metal1      27.1%   35% to 60%          22
+Metal2      18.2%   35% to 60%          22
+Metal3      20.7%   35% to 60%          22
+Metal4      19.4%   35% to 60%          22
+Metal5      22.1%   35% to 60%          22
+TopMetal1   11.6%   25% to 70%          22
+TopMetal2   0%      25% to 70%          22
 =========== ======= =================== ======
 
 Clocks
@@ -144,12 +144,12 @@ their earliest early to their latest late arrival at the port.
 ====== ====== ========== ========== ======================= ================ ================ ======
 Mode   Corner Insertion  Skew       Registers, late         ``rx_clk``       ``tx_clk``       Run
 ====== ====== ========== ========== ======================= ================ ================ ======
-func8  slow   2.307 ns   0.359 ns   2.107 to 2.307 ns       1.706 to 2.120   1.733 to 2.157   20
-func8  typ    1.556 ns   0.247 ns   1.407 to 1.556 ns       1.136 to 1.425   1.152 to 1.444   20
-func8  fast   1.119 ns   0.190 ns   0.999 to 1.119 ns       0.812 to 1.032   0.817 to 1.036   20
-func7  slow   2.255 ns   0.359 ns   2.055 to 2.255 ns       1.654 to 2.068   1.681 to 2.105   20
-func7  typ    1.525 ns   0.247 ns   1.376 to 1.525 ns       1.104 to 1.394   1.120 to 1.413   20
-func7  fast   1.101 ns   0.190 ns   0.981 to 1.101 ns       0.792 to 1.014   0.797 to 1.018   20
+func8  slow   2.429 ns   0.373 ns   2.244 to 2.429 ns       1.851 to 2.301   1.853 to 2.271   22
+func8  typ    1.661 ns   0.239 ns   1.511 to 1.661 ns       1.249 to 1.562   1.282 to 1.581   22
+func8  fast   1.215 ns   0.178 ns   1.092 to 1.215 ns       0.904 to 1.139   0.957 to 1.189   22
+func7  slow   2.377 ns   0.373 ns   2.192 to 2.377 ns       1.799 to 2.249   1.801 to 2.218   22
+func7  typ    1.630 ns   0.239 ns   1.481 to 1.630 ns       1.217 to 1.531   1.251 to 1.550   22
+func7  fast   1.197 ns   0.178 ns   1.073 to 1.197 ns       0.884 to 1.121   0.937 to 1.171   22
 ====== ====== ========== ========== ======================= ================ ================ ======
 
 The specification caps insertion at 2.7 ns and skew at 0.6 ns, both
@@ -162,8 +162,8 @@ follows, from the timer's clock latency report on the same parasitics
 ============ ===== ============== ============== ============== ===
 Clock        Mode  Slow (ns)      Typical (ns)   Fast (ns)      Run
 ============ ===== ============== ============== ============== ===
-``pclk``     func8 1.884 to 2.329 1.221 to 1.508 0.845 to 1.053 20
-``scan_clk`` shift 1.260 to 2.957 0.774 to 1.934 0.495 to 1.365 20
+``pclk``     func8 1.993 to 2.471 1.273 to 1.571 0.862 to 1.069 22
+``scan_clk`` shift 1.359 to 3.014 0.791 to 1.918 0.480 to 1.309 22
 ============ ===== ============== ============== ============== ===
 
 Constraints and port budgets
@@ -218,8 +218,8 @@ of capture, and func8 timing covers the core's capture.
 Chain Registers      Lockup latches   Clock branches, in order from ``scan_in``
 ===== ============== ================ ===============================================
 0     821            0                core
-1     821            0                core
-2     821            3                core, the switch's B side, its A side, core
+1     821            3                core, the switch's B side, its A side, core
+2     821            0                core
 3     821            2                core, ``pclk``, core
 4     821            0                core
 5     821            0                core
@@ -227,7 +227,7 @@ Chain Registers      Lockup latches   Clock branches, in order from ``scan_in``
 7     822            0                core
 ===== ============== ================ ===============================================
 
-Chain lengths and latches are run 20's. Each lockup latch is an
+Chain lengths and latches are run 22's. Each lockup latch is an
 ``sg13g2_dllrq_1`` with its reset tied off, open while the launching
 branch's clock is low, so the next branch captures on its own rising edge
 without a hold race.
@@ -254,19 +254,17 @@ gap of up to about 40 ns in ``rx_clk`` and ``tx_clk``.
 =============================================== ================================================ ======
 Netlist switch test                             Result                                           Run
 =============================================== ================================================ ======
-Shortest phase on the core clock and its ports  4.527 ns at the root, 4.528 ns at ``rx_clk``     20
-                                                and 4.549 ns at ``tx_clk`` at the slow corner,
-                                                4.548, 4.545 and 4.557 ns at the fast corner,
+Shortest phase on the core clock and its ports  4.527 ns at the root, 4.542 ns at ``rx_clk``     22
+                                                and 4.551 ns at ``tx_clk`` at the slow corner,
+                                                4.548, 4.552 and 4.561 ns at the fast corner,
                                                 each a low phase, limit 4.5 ns
-Framing regained after each switch              within 25,371 cycles after the switch to 7 MHz   20
-                                                and 25,374 after the switch back, at both
-                                                corners, limit 80,000
-Switch in the first cycles after a core reset   passes                                           20
+Framing regained after each switch              within 25,374 cycles at both corners,            22
+                                                limit 80,000
+Switch in the first cycles after a core reset   passes                                           22
 alone
-Switch requested as a symbol start arrives      passes                                           20
-Switch in the first cycles after an APB reset   fails, the write completes with                  20
-alone                                           ``apb_pslverr`` high although the switch takes
-                                                place
+Switch requested as a symbol start arrives      passes                                           22
+Switch in the first cycles after an APB reset   passes, the write completes with two wait        22
+alone                                           states and ``apb_pslverr`` low
 =============================================== ================================================ ======
 
 Hand-off views
@@ -288,7 +286,7 @@ File                                  Contents                                  
 ``haboob_ecr.MODE.sdc``               constraints of one mode, as the timer wrote them no
 ===================================== ================================================ =========
 
-The committed LEF and timing models were written from run 20's routed
+The committed LEF and timing models were written from run 22's routed
 database.
 
 Timing models
@@ -324,15 +322,11 @@ as sign-off's own extraction does.
 Open items at hand-off
 ----------------------
 
-These items matter to the chip. The first is the block's only miss in
-run 20 and stands in the sign-off pending list.
+This item matters to the chip. The block has no miss in run 22.
 
 =============================================== ================================================ ======
 Item                                            Figure                                           Run
 =============================================== ================================================ ======
-Rise and fall difference of the core clock      40.5 ps in func8 and 41.7 ps in func7 at the     20
-                                                slow corner, against 40 ps (typical 32.9 and
-                                                34.6 ps, fast 15.3 and 17.8 ps, both pass)
-Antenna figures on the LEF pins                 none yet, every input drives at most one buffer  20
+Antenna figures on the LEF pins                 none yet, every input drives at most one buffer  22
                                                 or mux, and ``osc_a_clk`` also a diode
 =============================================== ================================================ ======

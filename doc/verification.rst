@@ -504,20 +504,40 @@ ended on ``osc_b``, so their annotation line gave the ``osc_a_clk`` to
 ``rx_clk`` delay from the last ``osc_a`` edge, which no longer clocked the
 core. The bench now keeps that delay from before switch 1.
 
-Switch 5 shows a fault of ``ecr_apb_regs``. While its synchronized reset
-is low, ``engaged`` is held at 0, so a transfer that is already in its setup
-phase counts as started in every cycle. ``switch_request`` is reset only
-when both resets are asserted, so it takes the write on the first ``pclk``
-edge after ``apb_presetn`` rises, while the register file is still in reset.
-When the reset ends, the transfer is answered with BUSY already set, and
-``apb_pslverr`` rises although the switch goes ahead. A probe of the RTL
-module alone shows the same. The interface description has the register
-file accept that write with one or two wait states, and no port may accept
-a transfer while the logic behind it is in reset, so the RTL must take the
-request only once its own reset has ended. That needs a new layout, and the
-test stays as it is until then. The top-level bench's ``apb_reset`` run
-reads CANCELLER in the first cycle after the APB reset and writes BANDWIDTH
-only before it, so it does not see this.
+Switch 5 showed a fault of ``ecr_apb_regs``. While its synchronized reset
+was low, ``engaged`` was held at 0, so a transfer already in its setup
+phase counted as started in every cycle, and ``switch_request``, which is
+reset only when both resets are asserted, took the write on the first
+``pclk`` edge after ``apb_presetn`` rose. When the reset ended, the
+transfer was answered with BUSY already set and ``apb_pslverr`` high,
+although the switch went ahead. The register file now loads
+``switch_request`` only once its own reset has released, and the
+top-level bench's ``apb_reset`` run ends with such a write, which failed
+on the earlier RTL with ``pslverr 1``.
+
+On run 22, which has that fix, all five switches pass at both corners:
+
+=================================== ========================= =========================
+Run 22                              Slow corner               Fast corner
+=================================== ========================= =========================
+framing after switch 1              25,369 cycles             25,369 cycles
+framing after switch 2              25,373 cycles             25,374 cycles
+framing after switch 3              25,366 cycles             25,365 cycles
+framing after switch 4              25,372 cycles             25,372 cycles
+framing after switch 5              25,370 cycles             25,371 cycles
+writes refused after the core reset 2, accepted 6 ``pclk``    2, accepted 6 ``pclk``
+                                    cycles after the release  cycles after the release
+switch 4, request against start     1 cycle before the start  same cycle as the start
+switch 5, write after the APB reset ``apb_pslverr`` low, 4    ``apb_pslverr`` low, 4
+                                    ``pclk`` cycles after the ``pclk`` cycles after the
+                                    release                   release
+shortest low phase, root            4.527 ns                  4.548 ns
+shortest low phase, ``rx_clk``      4.542 ns                  4.552 ns
+shortest low phase, ``tx_clk``      4.551 ns                  4.561 ns
+shortest high phase, any point      4.563 ns (``tx_clk``)     4.553 ns (``tx_clk``)
+core cycles                         129,322                   129,323
+simulation time                     1,722 s                   1,705 s
+=================================== ========================= =========================
 
 Icarus runs no timing checks, and the transmitter stays muted through the
 test, so a setup or hold race in the datapath would not show here. Static

@@ -54,7 +54,9 @@ passes), which cut the latest arrival before balancing from 2.92 to 2.50 ns.
 The SRAM clock pins and the buffers of ``rx_clk`` and ``tx_clk`` are taken
 off the tree before it is built, because the tree builder would treat them
 as sinks of the gates' branches, and are hung afterwards on a buffer of
-their own from the nearest branch net with a load to spare.
+their own from the nearest branch net with a load to spare. That net is
+never a free tap's own net, because the long wire to the pin would load the
+tap's ``sg13g2_buf_4`` and change its rise and fall difference.
 
 Skew balancing
 --------------
@@ -62,7 +64,7 @@ Skew balancing
 The local trees differ in depth, so their sinks arrive up to 0.6 ns apart.
 The flow then walks the tree from the root one level at a time on fresh
 timing. A branch whose latest sink is earlier than the target gets pairs of
-inverters (``sg13g2_inv_2`` then ``sg13g2_inv_8``) ahead of its driver,
+inverters (``sg13g2_inv_4`` then ``sg13g2_inv_8``) ahead of its driver,
 counted as 0.1 ns a pair and rounded down, so that no sink passes the
 target and the level below takes up what is left. The target is the latest
 sink less 0.1 ns, since legalizing the pads lengthens their wires after the
@@ -89,14 +91,19 @@ light loads, are what is left. The combiner's inputs differ too, so osc_b
 enters at input C behind its larger port buffer, which gives func7's root
 the rise and fall difference of func8's.
 
-After routing (run 20) the root's rise and fall differ by -31.7 ps in func8
-and -33.7 ps in func7 at the slow corner, and the sinks by -39.7 to +40.5 ps
-and -41.7 to +38.5 ps, so the 40 ps budget holds at the typical and fast
-corners and misses by up to 1.7 ps at the slow one. Below the root the tree
-alone spreads 80 ps. Registers behind a clock gate sit at the high end,
-since ``sg13g2_slgcp_1`` alone adds 41 ps, and free registers behind the
-``sg13g2_inv_2`` to ``sg13g2_inv_8`` delay pairs, which take about 10 ps off
-each, at the low end (record Closure on one layout).
+The delay pads end in an ``sg13g2_inv_8`` for drive. An ``sg13g2_inv_2``
+ahead of it made the falling edge about 11 ps slower than the rising one for
+each pair, and the ``sg13g2_inv_4`` that the pads use makes it 2 to 5 ps
+slower.
+
+After routing (run 22) the root's rise and fall differ by -31.7 ps in func8
+and -33.7 ps in func7 at the slow corner, and the sinks by -21.2 to +34.6 ps
+and -23.1 to +32.6 ps, inside the 40 ps budget at every corner. Registers
+behind a clock gate sit at the high end, since ``sg13g2_slgcp_1`` alone adds
+about 40 ps, and free registers behind delay pads at the low end. Run 20,
+with ``sg13g2_inv_2`` pads and tap buffers on the free taps' nets, spread
+its sinks over 80 ps and missed the budget by 1.7 ps (record Clock rise
+and fall, runs 21 and 22).
 
 Timing repair after the tree
 ----------------------------
