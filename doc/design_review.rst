@@ -35,7 +35,9 @@ Findings
        ``rx_clk`` and ``tx_clk``. On run 15 the switch test passes at the
        slow and fast corners (shortest phase 4.508 ns), while the report
        still finds up to 62 ps between rise and fall at free registers at
-       the slow corner, over the 40 ps budget.
+       the slow corner, over the 40 ps budget. On run 22 the report passes
+       at every corner (34.6 ps at worst, slow corner) and the switch test
+       passes at both corners (shortest phase 4.527 ns).
    * - R2
      - Insertion over the 2.7 ns cap. Four root cells take 1.0 to 1.3 ns at
        the slow corner, the route from port to root adds 0.16 ns and a leaf

@@ -33,6 +33,8 @@ Run Taps     Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area 
 18  12       placement [#]_   +0.232    0.000     -0.707    0        none  2,401,763 (57%)   :doc:`grid_layers`
 19  12       sign-off [#]_    +0.074    0.000     +0.047    0        0     2,517,824 (60%)   :doc:`closure`
 20  12       sign-off [#]_    +0.009    0.000     +0.054    0        0     2,518,526 (60%)   :doc:`closure`
+21  12       sign-off [#]_    +0.399    0.000     +0.049    0        0     2,515,928 (60%)   :doc:`clock_duty`
+22  12       sign-off [#]_    +0.234    0.000     +0.031    0        0     2,534,335 (60%)   :doc:`clock_duty`
 === ======== ================ ========= ========= ========= ======== ===== ================= ========================
 
 .. [#] Stopped after the timing report on two unconstrained endpoints, the
@@ -70,12 +72,17 @@ Run Taps     Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area 
    without DRC or the function checks. Hold is the worst of three modes and
    three corners, at the fast corner.
 .. [#] ``make final`` on commit 509c2f7 and ``make signoff`` with
-   ``--record`` on the same flow, the closing run. Hold as for run 19.
+   ``--record`` on the same flow. Hold as for run 19.
+.. [#] ``make final`` on commit 350a5b8, the register file fix, and
+   sign-off's slack check alone. Hold as for run 19.
+.. [#] The clock tree stage and those after it on the flow of commit
+   35bb00e, from run 21's scan database, and ``make signoff`` with
+   ``--record`` on commit 82e7e01, the closing run. Hold as for run 19.
 
-``signoff.csv`` holds run 20's main figures, written by ``signoff run
+``signoff.csv`` holds run 22's main figures, written by ``signoff run
 signoff/haboob_ecr.toml --record``. Runs 12 to 14 ran the clock tree stage and later ones from run 11's scan
 database, with timing on placement parasitics, except for runs 12 and 13,
-whose figures are from global route. Run 20 is the current routed layout.
+whose figures are from global route. Run 22 is the current routed layout.
 Run 7 was the first routed. Run 5's core, 4,116.0 x
 1,024.38 um, is now the frozen outline. Run 5's long paths, all RTL paths
 of one cycle, were:

@@ -193,7 +193,10 @@ core in reset.
 A transfer starts when ``apb_psel`` is high and no transfer is in progress.
 This is normally the setup phase. If the setup phase fell in the last two
 cycles of an APB reset, the transfer starts in its access phase and gets one
-or two wait states.
+or two wait states. ``switch_request`` is reset only with both resets, so a
+BANDWIDTH write loads it only once the register file's own synchronized
+reset has released. Otherwise such a write would set BUSY while it waits
+and then be answered as a write while busy.
 
 Ports of ``ecr_apb_regs`` (pclk domain) besides the APB ports of the top:
 
