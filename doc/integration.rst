@@ -77,9 +77,9 @@ drop down to the feed points comes on top of it.
 ===== ===================== ============================================= ======
 Rail  Block's share         Measured drop                                 Run
 ===== ===================== ============================================= ======
-VDD   3% (36 mV at 1.2 V)   0.11%, in func8 on 38 mW of workload power,   20
+VDD   3% (36 mV at 1.2 V)   0.14%, in func8 on 39 mW of workload power,   22
                             typical corner
-VSS   3% (36 mV at 1.2 V)   0.11%, as VDD                                 20
+VSS   3% (36 mV at 1.2 V)   0.13%, as VDD                                 22
 ===== ===================== ============================================= ======
 
 Metal density and fill

@@ -1,0 +1,86 @@
+Haboob-ECR release 1.0
+======================
+
+Release 1.0 hands Haboob-ECR to chip integration. It rests on run 22, the
+closing layout, which is signed off in func8, func7 and scan shift.
+
+Run
+---
+
+Run 22 was built by ``make final`` on the flow of commit 35bb00e. ``make
+signoff`` on commit 82e7e01, whose flow stages are those of 35bb00e, reused
+that layout and ended in ``SIGNOFF PASS haboob_ecr``, with every script of
+our own passing beside it. Its figures are in ``runs/signoff.csv``.
+``signoff run signoff/haboob_ecr.toml --release`` on commit 32815f4, which
+holds those figures and an empty pending list, ended in ``SIGNOFF PASS
+haboob_ecr: 31 passed``. Its record check found the same figures as the
+record. At a release the kit's extra DRC rules are left out, and
+they passed in the ``make signoff`` run.
+
+================================ ====================================================
+Item                             Run 22
+================================ ====================================================
+setup, slow corner               func8 +0.234 ns, func7 +1.097 ns, shift +13.52 ns
+hold, every mode and corner      +0.031 ns at worst (fast corner)
+core clock insertion and skew    2.429 ns and 0.373 ns (func8, slow corner)
+rise minus fall at any sink      34.6 ps at worst (func8, slow corner), limit 40
+netlist switch test              five switches pass at the slow and fast corners,
+                                 shortest phase 4.527 ns, framing within 25,374
+                                 cycles
+static IR drop                   0.14% on VDD, 0.13% on VSS, on 38.8 mW
+DRC with the kit's deck          no violation, with the extra rules
+================================ ====================================================
+
+Contents
+--------
+
+``make views`` builds every view from the final database into
+``build/views``. The LEF and the timing models are committed in ``views/``
+and sign-off checks that they equal the ones built.
+
+============================================ ============================================ =========
+View                                         Use                                          Committed
+============================================ ============================================ =========
+``haboob_ecr.gds``                           layout for the chip's stream-out             no
+``haboob_ecr.lef``                           abstract, pins in the integration notes'     yes
+                                             order
+``haboob_ecr_func8_{slow,typ,fast}.lib``     timing models in func8, one corner each      yes
+``haboob_ecr_func7_{slow,typ,fast}.lib``     timing models in func7, one corner each      yes
+``haboob_ecr.v``, ``haboob_ecr.pg.v``        final netlist, without and with supply pins  no
+``haboob_ecr_{slow,typ,fast}.spef``          parasitics at each extraction corner         no
+``haboob_ecr.{func8,func7,shift}.sdc``       constraints of each mode, as the timer wrote no
+                                             them
+============================================ ============================================ =========
+
+The integration notes give the outline, pin table, supply feed, IR share,
+densities, clock arrivals, port budgets, scan protocol and the switch
+procedure with its measured result. The interface description specifies
+the ports, registers and resets, and the specification the design.
+
+Known limitations
+-----------------
+
+* The LEF's pins carry no antenna figures. Every input drives at most one
+  buffer or multiplexer, and ``osc_a_clk`` also a diode.
+* The block has no fill, and every layer but GatPoly is under the kit's
+  global density minimum over the die. Fill and the density checks are
+  left to the chip.
+* The IR drop was computed with the block fed at the assumed TopMetal2
+  crossings every 201.6 um. A coarser feed needs a new analysis.
+* Power and IR rest on the bench's workload activity at the typical corner.
+* The netlist switch test runs one relative phase of the two oscillators,
+  in Icarus without timing checks, with the transmitter muted. Static
+  timing covers the datapath.
+* The equalized MER figure comes from the reference model, not from the
+  netlist.
+* Sign-off's ``rtl`` check settles 312 of its 21,677 compare points,
+  registers of the canceller's tap lines, on 20,000 random cycles rather
+  than by proof.
+* Mutant 28 of the transform's rounding survives the bench. ``make proofs``
+  shows it equivalent.
+* A comment in the clock tree section of the settings changed after the
+  sign-off commit, so ``make`` on the release commit runs the flow again
+  from the clock tree stage. ``make final`` on commit 626c792 did that
+  from run 22's scan database and wrote a netlist and DEF identical to run
+  22's. The stages from synthesis to scan were last built by run 21 on
+  commit 350a5b8, whose inputs to them equal the release commit's.

@@ -11,17 +11,19 @@ hard macro in IHP SG13G2 with six 1024x64 single-port SRAMs, clocked at
 109.714 MHz (8 MHz channels) or 96 MHz (7 MHz channels) from two board
 oscillators through a glitch-free switch, with full scan.
 
-**SIGNOFF PASS on run 20, with two misses open.** Run 20 is the current
-layout. `make signoff` on commit 9d84ba1 ended in `SIGNOFF PASS
-haboob_ecr: 30 passed`, in func8, func7 and shift. Our own clock report
-misses the plan's 40 ps rise and fall budget by up to 1.7 ps at the slow
-corner, and the extended netlist switch test finds one register-file fault
-after an APB reset. Both stand in `signoff/pending` and under Status. No
-release is cut yet.
+**SIGNOFF PASS on run 22, release 1.0.** Run 22 is the closing layout.
+`make signoff` on commit 82e7e01 ended in `SIGNOFF PASS haboob_ecr: 30 passed`, in
+func8, func7 and shift, and our own scripts pass on it: the clock reports
+at every corner, the four-state start-up, the proofs, the shift gate
+check, the floorplan check, the scan shift simulation of the final netlist
+and the five-switch netlist test at the slow and fast corners.
+Release 1.0 rests on it: `signoff run signoff/haboob_ecr.toml --release`
+on commit 32815f4 ended in `SIGNOFF PASS haboob_ecr: 31 passed`, its
+record check included, with nothing pending (`doc/release.rst`).
 
-![Routed layout, run 20](runs/layout.png)
+![Routed layout, run 22](runs/layout.png)
 
-Routed layout of run 20 (4,116 x 1,024 um core): three SRAM columns, north
+Routed layout of run 22 (4,116 x 1,024 um core): three SRAM columns, north
 in R0 and south mirrored, with their pin edges facing the central channel
 where the logic and the clock trunk sit.
 
@@ -29,33 +31,37 @@ where the logic and the clock trunk sit.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Cells | about 42,000, first estimated at 31,000 | 42,171 after synthesis at 12 taps | run 20 |
+| Cells | about 42,000, first estimated at 31,000 | 42,224 after synthesis at 12 taps | run 22 |
 | Canceller span | 12 to 48 taps | 12 taps, 1.3 us | run 5 |
-| Throughput | at most 12 cycles per sample | 12.0 | bench `workload`, run 20 |
-| Input-to-output delay | at most 4 symbol periods, constant | 67,200 cycles, 2.652 symbol periods at guard 1/32, every guard | bench `workload`, `guards`, `drift`, run 20 |
+| Throughput | at most 12 cycles per sample | 12.0 | bench `workload`, run 22 |
+| Input-to-output delay | at most 4 symbol periods, constant | 67,200 cycles, 2.652 symbol periods at guard 1/32, every guard | bench `workload`, `guards`, `drift`, run 22 |
 | Equalized MER, one -6 dB echo up to 56 us | 30 dB (plan) | at least 34.5 dB (model estimate) | `model/mer_study.py` |
-| Starting utilization | 52% | 52% at floorplan, 57.2% placed | run 20 |
-| Setup, slow corner | no negative slack in func8, func7, shift | func8 +0.009 ns, func7 +1.187 ns, shift +14.82 ns | run 20 |
-| Hold, slow, typical and fast corners | no negative slack in every mode | +0.054 ns at worst, fast corner, in func8, func7 and shift | run 20 |
-| Core clock insertion | at most 2.7 ns, slow corner with OCV | 2.307 ns in func8, 2.255 ns in func7 | run 20 |
-| Core clock skew | at most 0.6 ns | 0.359 ns at the slow corner, SRAM pins' 0.2 ns lead included | run 20 |
-| Rise and fall difference (plan) | at most 40 ps at every corner | slow 40.5 ps in func8 and 41.7 ps in func7 (miss); typical 32.9 and 34.6 ps, fast 15.3 and 17.8 ps | run 20 |
-| Switch test on the netlist | no core pulse under 4.5 ns, framing regained within 80,000 cycles | five switches at the slow and fast corners, in mid-symbol both ways, after a core reset and on a symbol start pass: shortest phase 4.527 ns (low, root, slow corner), framing regained within 25,374 cycles; the write right after an APB reset alone completes with `apb_pslverr` high (miss, see Status) | run 20, `runs/switch_test.rst` |
-| Global route overflow | none | none | run 20 |
-| Detailed route violations | none | 0, no antenna net | run 20 |
-| DRC, kit deck | no violation | none, with the SRAMs as the kit's black boxes; density not checked (2 h 20 min) | run 20 |
-| Static IR drop | 3% per rail | 0.11% on VDD and on VSS at the typical corner, on 37.6 mW of workload power, fed at the assumed strap crossings | run 20 |
-| Grid layers | Metal1 rails, Metal5 and TopMetal1 | Metal1 rails, Metal5 straps over rails of their own net, TopMetal1 straps | run 20 |
+| Starting utilization | 52% | 52% at floorplan, 57.2% placed | run 22 |
+| Setup, slow corner | no negative slack in func8, func7, shift | func8 +0.234 ns, func7 +1.097 ns, shift +13.52 ns | run 22 |
+| Hold, slow, typical and fast corners | no negative slack in every mode | +0.031 ns at worst, fast corner, in func8, func7 and shift | run 22 |
+| Core clock insertion | at most 2.7 ns, slow corner with OCV | 2.429 ns in func8, 2.377 ns in func7 | run 22 |
+| Core clock skew | at most 0.6 ns | 0.373 ns at the slow corner, SRAM pins' 0.2 ns lead included | run 22 |
+| Rise and fall difference (plan) | at most 40 ps at every corner | slow 34.6 ps in func8 and 32.6 ps in func7, typical 26.6 and 28.5 ps, fast 15.6 and 18.0 ps | run 22 |
+| Switch test on the netlist | no core pulse under 4.5 ns, framing regained within 80,000 cycles | five switches pass at the slow and fast corners, in mid-symbol both ways, after a core reset alone, after an APB reset alone and on a symbol start: shortest phase 4.527 ns (low, root, slow corner), framing regained within 25,374 cycles | run 22, `runs/switch_test.rst` |
+| Global route overflow | none | none | run 22 |
+| Detailed route violations | none | 0, no antenna net | run 22 |
+| DRC, kit deck | no violation | none, with the extra rules and the SRAMs as the kit's black boxes; density not checked (65 min) | run 22 |
+| Static IR drop | 3% per rail | 0.14% on VDD and 0.13% on VSS at the typical corner, on 38.8 mW of workload power, fed at the assumed strap crossings | run 22 |
+| Grid layers | Metal1 rails, Metal5 and TopMetal1 | Metal1 rails, Metal5 straps over rails of their own net, TopMetal1 straps | run 22 |
 
-Figures named run 20 come from `make final` on commit 509c2f7 and from
-`make signoff` on commit 9d84ba1, whose flow stages are those of
-509c2f7, so the layout was not rebuilt: our clock reports, the four-state
+Figures named run 22 come from `make final` on the flow of commit 35bb00e
+and from `make signoff` on commit 82e7e01, whose flow stages are those of
+35bb00e, so the layout was not rebuilt: our clock reports, the four-state
 start-up, the proofs, the shift gate check, the floorplan check, the scan
 shift simulation of the final netlist (8 chains of 821 or 822 registers,
-no errors), the netlist switch test in its two-switch form and the
-complete sign-off run with `--record`, which wrote `runs/signoff.csv`. The
-five-switch test ran afterwards on the same netlist (`runs/switch_test.rst`). Runs are described in `runs/`,
-this round in `runs/closure.rst`.
+no errors), the five-switch netlist test and the complete sign-off run
+with `--record`, which wrote `runs/signoff.csv`. Commit e927040 later
+changed a comment in the clock tree section of `flow/settings.tcl`, so
+`make` on a later commit runs the flow again from the clock tree stage.
+`make final` on commit 626c792 did that from run 22's scan database and
+wrote a netlist and DEF identical to run 22's (same SHA-256). Runs are
+described in `runs/`, this round in `runs/clock_duty.rst` and
+`runs/switch_test.rst`.
 
 ## Status
 
@@ -69,33 +75,25 @@ from synthesis through placement, scan, clock tree, shift hold, routing,
 the fix-up stage and GDS, the hand-off views with the LEF pin check, the
 scan shift simulation of the final netlist, and the netlist switch test.
 
-Run 20 closed every class that run 15 left open in sign-off: shift hold
-between clock domains, the antenna net, slew and load, the `rtl` check
-(registers kept apart until mapping), and the grid's Metal4 straps. It also
-fixed two faults found after the freeze, the gate-level scan run that hung
-after shift and the untimed last edge of the switch's B enable
-(`doc/design_review.rst`, cases S5 and S6).
+Run 22 closed the two misses that run 20 left. A BANDWIDTH write whose
+setup phase fell in the first `pclk` cycle after an APB reset alone
+completed with `apb_pslverr` high. The register file now loads its switch
+request only once its own synchronized reset has released, and the bench's
+`apb_reset` run checks that write. The clock's rise and fall difference
+missed the plan's 40 ps by up to 1.7 ps. The clock tree stage no longer
+hangs SRAM and port tap buffers on a free tap's own net, and its delay pads
+use `sg13g2_inv_4` ahead of the `sg13g2_inv_8`, which brought the spread of
+the sinks from 74 to 56 ps (`runs/clock_duty.rst`).
 
-The RTL was frozen at commit 8ca1666. The three changes since, each with its
+The RTL was frozen at commit 8ca1666. The four changes since, each with its
 reason, are listed in `runs/rtl_freeze.rst`.
 
-Open:
-- The clock's rise and fall differ by 40.5 ps in func8 and 41.7 ps in
-  func7 at the slow corner, against the plan's 40 ps (typical and fast
-  pass). The tree below the root spreads 80 ps, with the clock gates'
-  registers at the high end and free registers behind delay pairs at the
-  low end (`runs/closure.rst`). The switch test's shortest phase is 4.527 ns
-  against its 4.5 ns limit.
-- A BANDWIDTH write whose setup phase falls in the first `pclk` cycle after
-  an APB reset alone completes with `apb_pslverr` high, although the switch
-  takes place. The register file loads `switch_request` while its own
-  synchronized reset is still low. The fix is an RTL change and needs a new
-  layout. Found by the netlist switch test on runs 19 and 20.
-- func8 setup is met with 9 ps to spare, in the channel estimator's
-  interpolator.
+Open, with no sign-off item behind them:
 - The LEF's pins carry no antenna figures.
+- The delay chain code of the clock tree stage and the shift hold stage is
+  written twice.
 
-Both misses stand in `signoff/pending`.
+`signoff/pending` is empty.
 
 ## Documents
 
@@ -104,6 +102,7 @@ Both misses stand in `signoff/pending`.
 | [doc/plan.rst](doc/plan.rst) | the specification: clocking, ports, memories, timetable and each unit |
 | [doc/interface.rst](doc/interface.rst) | ports, registers and resets as seen from outside |
 | [doc/integration.rst](doc/integration.rst) | outline, pin order, clocks, constraints, power feed and scan for the chip team |
+| [doc/release.rst](doc/release.rst) | release 1.0: the run it rests on, its views and its known limitations |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and the tests that cover them |
 | [doc/verification.rst](doc/verification.rst) | the top-level testbench, its runs and the surviving mutants |
 | [doc/model.rst](doc/model.rst) | the bit-exact reference model and the cases it writes |
