@@ -116,9 +116,10 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the `signoff` command. `signoff`
 is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 The test command is `.ci/run`, which installs what is missing and runs
-`make ci`. On a clean clone of commit 30641b5 it passed in about 21 minutes
-(bench 18 of 18, coverage, mutants, four-state start-up, proofs, shift gate check, placement at
-+0.604 ns in func8, the early sign-off run and the floorplan check).
+`make ci`. On a clean clone of commit 9453832 with an empty `HOME` it
+passed in about 7 minutes (bench 18 of 18, coverage, mutants, four-state
+start-up, proofs, shift gate check, placement at +0.432 ns in func8, the
+early sign-off run and the floorplan check).
 
 | Command | What it does |
 |---|---|
