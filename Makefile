@@ -181,9 +181,15 @@ $(VIEW_DIR)/$(TOP)_%.spef: $(FINAL_DB) flow/views.tcl
 $(VIEW_DIR)/$(TOP).%.sdc: $(FINAL_DB) $(VIEW_DIR)/$(TOP)_slow.spef flow/views.tcl constraints/%.sdc constraints/functional.sdc
 	$(call run,sdc_$*,FINAL_DIR=$(FINAL_DIR) VIEW_DIR=$(VIEW_DIR) VIEW=sdc MODE=$* CORNER=slow $(OPENROAD) flow/views.tcl)
 
+# With several threads the model writer gave the forwarded clocks' arcs from
+# a rising oscillator edge to a falling output different values from one run
+# to the next (-0.00046 or 2.63890 ns in func7 at the slow corner), so the
+# models are written with one thread.
+OPENROAD_MODEL := openroad -threads 1 -no_init -no_splash -exit
+
 define timing_model
 $(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(FINAL_DB) $(VIEW_DIR)/$(TOP)_$(2).spef flow/views.tcl constraints/$(1).sdc constraints/functional.sdc
-	$$(call run,lib_$(1)_$(2),FINAL_DIR=$(FINAL_DIR) VIEW_DIR=$(VIEW_DIR) VIEW=lib MODE=$(1) CORNER=$(2) $$(OPENROAD) flow/views.tcl)
+	$$(call run,lib_$(1)_$(2),FINAL_DIR=$(FINAL_DIR) VIEW_DIR=$(VIEW_DIR) VIEW=lib MODE=$(1) CORNER=$(2) $$(OPENROAD_MODEL) flow/views.tcl)
 endef
 $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
 

@@ -298,7 +298,10 @@ constraints without the neighbours' driving cells, since the chip's own
 drivers are timed at the chip. Inputs carry setup and hold arcs and outputs
 clock-to-output arcs, all from the running oscillator's port. The forwarded
 clocks ``rx_clk`` and ``tx_clk`` are outputs timed from that port too, so
-the chip defines its generated clocks on them. OCV derates and clock
+the chip defines its generated clocks on them. Their arcs from a rising
+oscillator edge to a falling output, and the reverse, are filled in by the
+model writer and have no path in the block, so the chip should time these
+ports from the arcs of like edges. OCV derates and clock
 uncertainty are left to the chip's run.
 
 ================================= ====== ======= =================================== =============

@@ -60,6 +60,12 @@ the ports, registers and resets, and the specification the design.
 Known limitations
 -----------------
 
+* The timing models' arcs of ``rx_clk`` and ``tx_clk`` from one
+  oscillator edge to the other output edge have no path in the block, and
+  the model writer gave them different values from run to run with several
+  threads. ``make views`` writes the models with one thread since (record
+  Timing models from a clean build), and the chip should use the arcs of
+  like edges.
 * The LEF's pins carry no antenna figures. Every input drives at most one
   buffer or multiplexer, and ``osc_a_clk`` also a diode.
 * The block has no fill, and every layer but GatPoly is under the kit's
