@@ -88,5 +88,7 @@ Known limitations
   sign-off commit, so ``make`` on the release commit runs the flow again
   from the clock tree stage. ``make final`` on commit 626c792 did that
   from run 22's scan database and wrote a netlist and DEF identical to run
-  22's. The stages from synthesis to scan were last built by run 21 on
-  commit 350a5b8, whose inputs to them equal the release commit's.
+  22's. ``make signoff`` on a clean clone of commit 228b899 rebuilt the
+  same netlist and DEF from synthesis on, and on commit 9df5b9a, with the
+  views written again, ended in ``SIGNOFF PASS haboob_ecr: 30 passed``
+  with run 22's figures (record Timing models from a clean build).

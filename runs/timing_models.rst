@@ -43,6 +43,15 @@ distinct rx_clk fall arcs       2                   1
 six models written twice        not run             equal
 =============================== =================== ===================
 
-We did not rerun the whole sign-off on the clean build after the fix. Its
-other checks ran on the clean build before it, and ``rebuilt`` ran again
-on the clean build's models written with one thread.
+The clean run's other checks all passed, with the figures of run 22::
+
+    SIGNOFF FAIL haboob_ecr (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, levels, faults, record
+
+``make signoff`` on a clone of commit 9df5b9a, on a copy of that clean
+build, wrote every view again, the models with one thread, and passed::
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    SIGNOFF PASS haboob_ecr: 30 passed; not applicable: frozen, levels, faults, record
+
+Its scripts of our own passed too, the five-switch test at both corners
+included, and the figures it recorded equal those committed.

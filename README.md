@@ -59,9 +59,19 @@ with `--record`, which wrote `runs/signoff.csv`. Commit e927040 later
 changed a comment in the clock tree section of `flow/settings.tcl`, so
 `make` on a later commit runs the flow again from the clock tree stage.
 `make final` on commit 626c792 did that from run 22's scan database and
-wrote a netlist and DEF identical to run 22's (same SHA-256). Runs are
-described in `runs/`, this round in `runs/clock_duty.rst` and
-`runs/switch_test.rst`.
+wrote a netlist and DEF identical to run 22's (same SHA-256).
+
+`make signoff` on a clean clone of commit 228b899, with an empty build
+folder, rebuilt the same netlist and DEF from synthesis on and recorded
+the same figures as run 22, but sign-off's `rebuilt` check failed on one
+committed timing model: the model writer gave two arcs of the forwarded
+clocks different values with several threads. The models are now written
+with one thread (`runs/timing_models.rst`). `make signoff` on a clone of
+commit 9df5b9a, on that clean build with its views written again, ended in
+`SIGNOFF PASS haboob_ecr: 30 passed` with the same figures, and every
+script of our own passed. Runs are
+described in `runs/`, this round in `runs/clock_duty.rst`,
+`runs/switch_test.rst` and `runs/timing_models.rst`.
 
 ## Status
 
