@@ -14,7 +14,8 @@ our own passing beside it. Its figures are in ``runs/signoff.csv``.
 ``signoff run signoff/haboob_ecr.toml --release`` on commit 32815f4, which
 holds those figures and an empty pending list, ended in ``SIGNOFF PASS
 haboob_ecr: 31 passed``. Its record check found the same figures as the
-record. At a release the kit's extra DRC rules are left out, and
+record. The same release run on commit 9df5b9a, whose timing models were
+written again with one thread, passed as well. At a release the kit's extra DRC rules are left out, and
 they passed in the ``make signoff`` run.
 
 ================================ ====================================================

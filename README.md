@@ -18,8 +18,9 @@ at every corner, the four-state start-up, the proofs, the shift gate
 check, the floorplan check, the scan shift simulation of the final netlist
 and the five-switch netlist test at the slow and fast corners.
 Release 1.0 rests on it: `signoff run signoff/haboob_ecr.toml --release`
-on commit 32815f4 ended in `SIGNOFF PASS haboob_ecr: 31 passed`, its
-record check included, with nothing pending (`doc/release.rst`).
+ended in `SIGNOFF PASS haboob_ecr: 31 passed`, its record check included,
+with nothing pending, on commit 32815f4 and again on commit 9df5b9a with
+the timing models written again (`doc/release.rst`).
 
 ![Routed layout, run 22](runs/layout.png)
 
@@ -126,8 +127,8 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the `signoff` command. `signoff`
 is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 The test command is `.ci/run`, which installs what is missing and runs
-`make ci`. On a clean clone of commit 9453832 with an empty `HOME` it
-passed in about 7 minutes (bench 18 of 18, coverage, mutants, four-state
+`make ci`. On a clean clone of commit d889128 with an empty `HOME` it
+passed in about 9 minutes (bench 18 of 18, coverage, mutants, four-state
 start-up, proofs, shift gate check, placement at +0.432 ns in func8, the
 early sign-off run and the floorplan check).
 
