@@ -27,6 +27,7 @@ FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 PDN_DB := $(BUILD)/pdn/$(TOP).odb
 PLACE_DB := $(BUILD)/place/$(TOP).odb
 SCAN_DB := $(BUILD)/scan/$(TOP).odb
+SPARE_DB := $(BUILD)/spares/$(TOP).odb
 CTS_DB := $(BUILD)/cts/$(TOP).odb
 HOLD_DB := $(BUILD)/hold/$(TOP).odb
 ROUTE_DB := $(BUILD)/route/$(TOP).odb
@@ -43,20 +44,14 @@ VIEWS := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(MODELS) $(VIEW_DIR)/$(T
 	$(foreach corner,$(CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef) \
 	$(foreach mode,$(MODES),$(VIEW_DIR)/$(TOP).$(mode).sdc)
 
-# The clock tree starts from the stitched scan chains once their script exists
-ifneq ($(wildcard flow/scan.tcl),)
-TREE_INPUT := $(SCAN_DB)
-else
-TREE_INPUT := $(PLACE_DB)
-endif
-
-.PHONY: all synth floorplan pdn place scan cts hold route eco final views views-update gds signoff clocks-cts clocks-route switch-test ci unit cases proofs shift-gates clean FORCE
+.PHONY: all synth floorplan pdn place scan spares cts hold route eco final views views-update gds signoff clocks-cts clocks-route switch-test ci unit cases proofs shift-gates clean FORCE
 all: final views
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
 scan: $(SCAN_DB)
+spares: $(SPARE_DB)
 cts: $(CTS_DB) clocks-cts
 hold: $(HOLD_DB)
 route: $(ROUTE_DB) clocks-route
@@ -70,7 +65,7 @@ views: $(VIEWS)
 # section of the settings, the tool, and the previous stage's result. Each
 # hash file is rewritten only when it differs, so the new file dates of a
 # fresh checkout rebuild nothing.
-settings = awk '/^\# (Kit|Synthesis|Floorplan|Power grid|Placement|Clock tree|Routing)$$/ { keep = ($$0 == "\# Kit" || $$0 == "\# $(1)") } keep' flow/settings.tcl
+settings = awk '/^\# (Kit|Synthesis|Floorplan|Power grid|Placement|Spare cells|Clock tree|Routing)$$/ { keep = ($$0 == "\# Kit" || $$0 == "\# $(1)") } keep' flow/settings.tcl
 
 # Each make gets its own scratch file, since sign-off runs two at once.
 define hash
@@ -100,11 +95,14 @@ $(HASHES)/place: $(PDN_DB) FORCE
 $(HASHES)/scan: $(PLACE_DB) FORCE
 	$(call hash,sha256sum $(PLACE_DB) $(wildcard flow/scan.tcl); openroad -version)
 
-$(HASHES)/cts: $(TREE_INPUT) FORCE
-	$(call hash,sha256sum $(TREE_INPUT) flow/cts.tcl constraints/*.sdc; $(call settings,Clock tree); openroad -version)
+$(HASHES)/spares: $(SCAN_DB) FORCE
+	$(call hash,sha256sum $(SCAN_DB) flow/spares.tcl; $(call settings,Spare cells); openroad -version)
+
+$(HASHES)/cts: $(SPARE_DB) FORCE
+	$(call hash,sha256sum $(SPARE_DB) flow/cts.tcl flow/delay_chain.tcl constraints/*.sdc; $(call settings,Clock tree); openroad -version)
 
 $(HASHES)/hold: $(CTS_DB) FORCE
-	$(call hash,sha256sum $(CTS_DB) flow/hold.tcl constraints/shift.sdc; $(call settings,Clock tree); openroad -version)
+	$(call hash,sha256sum $(CTS_DB) flow/hold.tcl flow/delay_chain.tcl constraints/shift.sdc; $(call settings,Clock tree); openroad -version)
 
 $(HASHES)/route: $(HOLD_DB) FORCE
 	$(call hash,sha256sum $(HOLD_DB) flow/route.tcl; $(call settings,Routing); openroad -version)
@@ -134,8 +132,12 @@ $(PLACE_DB): $(HASHES)/place
 $(SCAN_DB): $(HASHES)/scan
 	$(call run,scan,PLACE_DB=$(PLACE_DB) OUT_DIR=$(@D) $(OPENROAD) flow/scan.tcl)
 
+$(SPARE_DB): $(HASHES)/spares
+	$(call run,spares,SCAN_DB=$(SCAN_DB) OUT_DIR=$(@D) REPORT_DIR=$(@D)/reports $(OPENROAD) flow/spares.tcl)
+	@cat $(@D)/reports/spares.rpt
+
 $(CTS_DB): $(HASHES)/cts
-	$(call run,cts,INPUT_DB=$(TREE_INPUT) OUT_DIR=$(@D) REPORT_DIR=$(@D)/reports $(OPENROAD) flow/cts.tcl)
+	$(call run,cts,INPUT_DB=$(SPARE_DB) OUT_DIR=$(@D) REPORT_DIR=$(@D)/reports $(OPENROAD) flow/cts.tcl)
 	@cat $(@D)/reports/worst_slack.rpt
 
 $(HOLD_DB): $(HASHES)/hold
@@ -284,5 +286,5 @@ shift-gates:
 	tests/shift_gates/run
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/hold \
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan $(BUILD)/spares $(BUILD)/cts $(BUILD)/hold \
 		$(BUILD)/route $(BUILD)/final $(BUILD)/signoff $(HASHES) $(LOGS)

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/delay_chain.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $::env(REPORT_DIR)
 file mkdir $out_dir $report_dir
@@ -540,28 +541,11 @@ proc tree_latest {net} {
     return $latest
 }
 proc add_pairs {net loads pairs location} {
-    global pad_count pad_inverter pad_driver
-    set block [ord::get_db_block]
-    for {set stage 0} {$stage < 2 * $pairs} {incr stage} {
-        # The last stage drives what the branch's own driver drove.
-        set master [[ord::get_db] findMaster [expr {$stage == 2 * $pairs - 1 ? $pad_driver : $pad_inverter}]]
-        set inst [odb::dbInst_create $block $master clkpad_$pad_count]
-        set output [odb::dbNet_create $block clkpadnet_$pad_count]
-        incr pad_count
-        $output setSigType CLOCK
-        [$inst findITerm A] connect $net
-        [$inst findITerm Y] connect $output
-        $inst setLocation {*}$location
-        $inst setPlacementStatus PLACED
-        set net $output
-    }
-    foreach load $loads {
-        if {[string match *dbBTerm* $load]} {
-            error "a port cannot be moved behind a pad"
-        }
-        $load disconnect
-        $load connect $net
-    }
+    global pad_inverter pad_driver
+    # The last stage drives what the branch's own driver drove.
+    set masters [lrepeat [expr {2 * $pairs - 1}] $pad_inverter]
+    lappend masters $pad_driver
+    insert_chain clkpad $net $loads $masters $location CLOCK
 }
 # One level of the tree at a time, on fresh arrivals, so that each level
 # takes up what the pads above it gave too little. Floor rounding and a
@@ -629,7 +613,6 @@ proc report_sink_times {label times} {
 # 5 ps slower, so the padded free branches stay near the gated ones.
 set pad_inverter sg13g2_inv_4
 set pad_driver sg13g2_inv_8
-set pad_count 0
 set balance_clock core
 set balance_root $root_net
 set times [sink_times]
@@ -649,11 +632,11 @@ set balance_target [expr {[lindex $times end] - $balance_margin}]
 set level 0
 set nets [list $root_net]
 while {[llength $nets]} {
-    set before $pad_count
+    set before [chain_cells clkpad]
     set nets [balance_level $nets]
     incr level
-    if {$pad_count > $before} {
-        puts "balance level $level: [expr {$pad_count - $before}] pad inverters"
+    if {[chain_cells clkpad] > $before} {
+        puts "balance level $level: [expr {[chain_cells clkpad] - $before}] pad inverters"
         detailed_placement
         set times [sink_times]
     }
@@ -669,10 +652,10 @@ set times [sink_times]
 report_sink_times "register file before balancing" $times
 set nets [list $balance_root]
 while {[llength $nets]} {
-    set before $pad_count
+    set before [chain_cells clkpad]
     set nets [balance_level $nets]
-    if {$pad_count > $before} {
-        puts "register file: [expr {$pad_count - $before}] pad inverters"
+    if {[chain_cells clkpad] > $before} {
+        puts "register file: [expr {[chain_cells clkpad] - $before}] pad inverters"
         detailed_placement
         set times [sink_times]
     }
@@ -704,20 +687,7 @@ foreach iterm [$net getITerms] {
         lappend loads $iterm
     }
 }
-lassign [$copy getLocation] x y
-for {set stage 0} {$stage < $copy_delay_cells} {incr stage} {
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $copy_delay_cell] copy_delay_$stage]
-    set output [odb::dbNet_create $block copy_delay_net_$stage]
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $output
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set net $output
-}
-foreach load $loads {
-    $load disconnect
-    $load connect $net
-}
+insert_chain copy_delay $net $loads [lrepeat $copy_delay_cells $copy_delay_cell] [$copy getLocation]
 detailed_placement
 
 # Constraints on the built tree

@@ -152,13 +152,13 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 # Antennas
 # Diodes go in beside pins too, so their neighbours' wires go as well.
 proc antenna_diodes {} {
-    global antenna_diode antenna_margin fill_cells
+    global antenna_diode antenna_margin decap_cells fill_cells
     set names [cell_names]
     repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
     global_route -start_incremental
     puts "eco: [free_wires [new_cells $names]] nets to route again beside diodes"
     global_route -end_incremental
-    filler_placement $fill_cells
+    filler_placement [concat $decap_cells $fill_cells]
     global_connect
 }
 

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/delay_chain.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $::env(REPORT_DIR)
 file mkdir $out_dir $report_dir
@@ -41,7 +42,6 @@ proc worst_hold_from {port corner} {
 }
 
 # Every input but the clocks and the static test inputs is a candidate.
-set chain_count 0
 set delayed_inputs {}
 foreach port [all_inputs] {
     if {[get_name $port] ni {osc_a_clk osc_b_clk scan_clk pclk scan_mode scan_en}} {
@@ -100,27 +100,12 @@ foreach port $delayed_inputs {
             lappend loads $iterm
         }
     }
-    lassign [$buffer getLocation] x y
     set cells [lrepeat $stages $shift_delay_cell]
     if {$tail ne ""} {
         lappend cells $tail
     }
-    foreach cell $cells {
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] shift_delay_$chain_count]
-        set output [odb::dbNet_create $block shift_delay_net_$chain_count]
-        incr chain_count
-        [$inst findITerm A] connect $net
-        [$inst findITerm X] connect $output
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        set net $output
-    }
-    foreach load $loads {
-        $load disconnect
-        $load connect $net
-    }
+    set chain_end($port) [insert_chain shift_delay $net $loads $cells [$buffer getLocation]]
     puts "$port: hold slack $slacks ns in shift at the slow and fast corners, [llength $cells] delay cells"
-    set chain_end($port) $net
 }
 detailed_placement
 estimate_parasitics -placement
@@ -150,19 +135,7 @@ foreach port [array names chain_end] {
                 set driver [$iterm getInst]
             }
         }
-        lassign [$driver getLocation] x y
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $shift_tail_cells 0]] shift_delay_$chain_count]
-        set output [odb::dbNet_create $block shift_delay_net_$chain_count]
-        incr chain_count
-        foreach load $loads {
-            $load disconnect
-            $load connect $output
-        }
-        [$inst findITerm A] connect $net
-        [$inst findITerm X] connect $output
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        set chain_end($port) $output
+        set chain_end($port) [insert_chain shift_delay $net $loads [list [lindex $shift_tail_cells 0]] [$driver getLocation]]
         incr short_chains
         puts "$port: hold slack [format %.3f $slack] ns at the slow corner, one more delay cell"
         detailed_placement

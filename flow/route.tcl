@@ -37,9 +37,12 @@ puts [exec cat $report_dir/global_route_slack.rpt]
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
 check_antennas -report_file $report_dir/antenna_global.rpt
 
-# Fill
-# Plain fill only: the kit's decap cells break its Metal1 spacing rule.
-filler_placement $fill_cells
+# Decap and fill
+# Decap takes every free site where one fits, ahead of the detailed route, so
+# that the router sees its Metal1 supply shapes, which reach deep into the
+# cell. Plain fill takes the rest of each gap. The placer fills a gap with the
+# first cell of the list that fits, so the decap cells lead it.
+filler_placement [concat $decap_cells $fill_cells]
 check_placement -verbose
 global_connect
 write_db $out_dir/$top.global.odb
@@ -56,7 +59,7 @@ write_db $out_dir/$top.detailed.odb
 if {[check_antennas -report_file $report_dir/antenna.rpt] > 0} {
     remove_fillers
     repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
-    filler_placement $fill_cells
+    filler_placement [concat $decap_cells $fill_cells]
     global_connect
     detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter $detail_iterations -verbose 1
     check_antennas -report_file $report_dir/antenna.rpt

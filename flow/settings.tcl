@@ -72,6 +72,19 @@ set place_density 0.62
 set cell_padding 1
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# Spare cells
+# One cluster a square of the grid that holds logic, so that every logic cell
+# lies within about half the square's diagonal of one. Each cluster holds one
+# cell of each function, named after its region, its index and the function.
+set spare_pitch_x 140.0
+set spare_pitch_y 146.3
+set spare_min_cells 1
+set spare_reach 105.0
+set spare_cells {
+    nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inverter sg13g2_inv_1 buffer sg13g2_buf_1
+    mux2 sg13g2_mux2_1 and_or sg13g2_a21o_1 flop sg13g2_sdfrbpq_1
+}
+
 # Clock tree
 # Typical and fast corners, for hold repair, clock reports and views
 set cell_lib_typ $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -124,5 +137,6 @@ set detail_min_layer Metal1
 set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set detail_iterations 30
