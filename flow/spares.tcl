@@ -137,7 +137,7 @@ foreach site [lsort -real -index 0 $sites] {
         set offset [expr {$offset + [microns [$master getWidth]]}]
         set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
         foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+            if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
                 continue
             }
             set pin [$inst findITerm [$mterm getName]]

@@ -1,0 +1,127 @@
+# Spare cells of a database by function and region, and whether each is
+# still ready for a metal-only change
+# Usage: INPUT_DB=... openroad -exit scripts/spare_report.tcl
+source flow/settings.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+set failures {}
+
+proc fail {message} {
+    lappend ::failures $message
+}
+
+# Whether a net is fed from the target net through buffers and inverters,
+# and through clock gates for a clock
+proc fed_from {net target} {
+    while {$net ne $target} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match sg13g2_*lgcp_* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return 0
+        }
+    }
+    return 1
+}
+
+set root_net [[[$block findInst u_clock_switch.u_root] findITerm Y] getNet]
+set reset_net [$block findNet core_reset_n]
+if {$reset_net eq "NULL"} {
+    fail "core_reset_n not found"
+}
+set functions {}
+foreach {function master} $spare_cells {
+    lappend functions $function
+}
+lappend functions tie
+array set count {}
+set area 0.0
+set dbu [$block getDefUnits]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    if {![regexp {^spare_([a-z]+)_[0-9]+_([a-z_0-9]+?)(_[0-9]+)?$} $name -> region function]} {
+        fail "$name does not name a region and a function"
+        continue
+    }
+    incr count($region,$function)
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED FIXED}} {
+        fail "$name is not placed"
+    }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set pin [$mterm getName]
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            if {$function eq "tie"} {
+                continue
+            }
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+                fail "$name/$pin drives a load"
+            }
+            continue
+        }
+        if {$net eq "NULL"} {
+            fail "$name/$pin is open"
+        } elseif {$pin eq "CLK"} {
+            if {![fed_from $net $root_net]} {
+                fail "$name/CLK is not on the core clock tree"
+            }
+        } elseif {$pin eq "RESET_B"} {
+            if {![fed_from $net $reset_net]} {
+                fail "$name/RESET_B is not on the synchronized core reset"
+            }
+        } else {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [lindex $tie_low 0]} {
+                fail "$name/$pin is not tied"
+            }
+        }
+    }
+    if {[$master findMTerm CLK] eq "NULL" && ![$inst isDoNotTouch]} {
+        fail "$name is not kept from repair"
+    }
+}
+
+puts [format "%-10s %6s %8s %6s %6s" function west channel east total]
+set total 0
+foreach function $functions {
+    set row 0
+    set line [format "%-10s" $function]
+    foreach region {west channel east} {
+        set n [expr {[info exists count($region,$function)] ? $count($region,$function) : 0}]
+        append line [format " %[expr {$region eq "channel" ? 8 : 6}]d" $n]
+        incr row $n
+    }
+    puts "$line [format %6d $row]"
+    incr total $row
+}
+puts [format "%d spare cells, %.0f um2" $total $area]
+if {$total == 0} {
+    fail "no spare cells"
+}
+foreach message [lrange $failures 0 19] {
+    puts "FAIL $message"
+}
+if {[llength $failures]} {
+    puts "SPARE CELLS FAIL, [llength $failures] problems"
+    exit 1
+}
+puts "SPARE CELLS PASS"
