@@ -267,6 +267,33 @@ Switch in the first cycles after an APB reset   passes, the write completes with
 alone                                           states and ``apb_pslverr`` low
 =============================================== ================================================ ======
 
+Spare cells
+-----------
+
+The block carries 125 clusters of spare cells for metal-only changes, one in
+each 140 x 146.3 um square of the core that holds logic, so every logic cell
+has a cluster within about 100 um. Each cluster holds one cell of each
+function below and two tie cells. All inputs are tied low, all outputs are
+open, and each flop is clocked from the core clock tree and reset by the
+synchronized core reset. ``get_cells spare_*`` finds every spare, and the
+name gives region, cluster and function (``spare_channel_31_mux2``).
+
+===================== ======================= ====== ======= ====== =====
+Function              Cell                    West   Channel East   Total
+===================== ======================= ====== ======= ====== =====
+2-input NAND          ``sg13g2_nand2_1``      57     54      14     125
+2-input NOR           ``sg13g2_nor2_1``       57     54      14     125
+Inverter              ``sg13g2_inv_1``        57     54      14     125
+Buffer                ``sg13g2_buf_1``        57     54      14     125
+2-input multiplexer   ``sg13g2_mux2_1``       57     54      14     125
+AND-OR                ``sg13g2_a21o_1``       57     54      14     125
+Scan flop with reset  ``sg13g2_sdfrbpq_1``    57     54      14     125
+Tie low               ``sg13g2_tielo``        114    108     28     250
+===================== ======================= ====== ======= ====== =====
+
+The channel counts include the gaps between the SRAM columns. The spare
+flops are on no scan chain.
+
 Hand-off views
 --------------
 

@@ -189,6 +189,72 @@ Target density                  0.62
 Cell padding                    one site on each side of a cell
 =============================== ===========================================
 
+Spare cells
+-----------
+
+Spare gates let a later functional fix change metal only. They go in after
+the scan chains are stitched and before the clock tree, as clusters spread
+over the west region, the central channel and the east region. A square grid
+of pitch *p* keeps every point of a square within *p*/sqrt(2) of its centre,
+so a grid of 140 x 146.3 um (seven rows over the core height) keeps every
+logic cell within about 100 um of a cluster. The grid has 30 x 7 squares.
+Each square that holds logic gets one cluster at its centre, or at the logic
+cell nearest the centre where the centre lies on an SRAM. On run 22's
+placement that gives 125 clusters, 57 in the west region, 54 in the channel
+and its gaps and 14 in the east region, and the farthest logic cell lies
+101.4 um from a cluster. The stage stops if any logic cell lies more than
+105 um from one.
+
+A cluster holds one cell of each common function, with the flop of the kind
+that every register of the design uses, and two tie cells:
+
+===================== ======================= ===== ===========
+Function              Cell                    Count Area (um2)
+===================== ======================= ===== ===========
+2-input NAND          ``sg13g2_nand2_1``      1     7.26
+2-input NOR           ``sg13g2_nor2_1``       1     7.26
+Inverter              ``sg13g2_inv_1``        1     5.44
+Buffer                ``sg13g2_buf_1``        1     7.26
+2-input multiplexer   ``sg13g2_mux2_1``       1     18.14
+AND-OR                ``sg13g2_a21o_1``       1     12.70
+Scan flop with reset  ``sg13g2_sdfrbpq_1``    1     63.50
+Tie low               ``sg13g2_tielo``        2     14.52
+Cluster                                       9     136.08
+===================== ======================= ===== ===========
+
+The 125 clusters take 17,010 um2, 1.8% of run 22's 950,659 um2 of cells. A
+second flop in each cluster would take the total to 2.6%, against the 1 to 2%
+planned for spares.
+
+Every spare is named ``spare_REGION_INDEX_FUNCTION`` (for example
+``spare_west_07_mux2`` or ``spare_channel_31_flop``), so ``get_cells
+spare_*`` finds them all and ``get_cells spare_*_flop`` the flops. Every
+input is tied low through the cluster's tie cells, at most eight pins a tie,
+and every output is left open. The gates, the ties and their nets are kept
+from repair (dont_touch). The flop's clock pin is on the core clock, hung on
+the nearest free tap by the clock tree stage like any ungated register, and
+its reset pin is on the synchronized core reset ``core_reset_n``, so a
+metal-only change needs neither. Its scan input and enable are tied low and
+it is on no scan chain.
+
+Timing sees the spare flops as ordinary clock sinks: their clock pins count
+in insertion and skew, and their resets are timed for recovery and removal.
+Their data, scan data and scan enable inputs are constant, so no path ends
+there. The spare gates have constant inputs and no loads, so no path starts
+or ends at them. No constraint or exception names a spare.
+
+Decap and fill
+--------------
+
+After global routing and the first antenna repair, every free site where a
+decap cell fits gets one, ``sg13g2_decap_8`` first and then
+``sg13g2_decap_4``, and ``sg13g2_fill_2`` and ``sg13g2_fill_1`` take the rest
+of each gap. This happens before the detailed route, so the router sees the
+decap cells' Metal1 supply shapes, which reach well into the cell where a
+fill cell has only the rails. Since the free sites are filled wherever they
+lie, the clock tree's drivers and gates have decap in every free site around
+them.
+
 Power grid
 ==========
 
