@@ -171,7 +171,7 @@ $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).pg.v: $(VIEW_DIR)/%: $(FINAL_DB)
 	@mkdir -p $(@D)
 	cp $(FINAL_DIR)/$* $@
 
-$(VIEW_DIR)/$(TOP).lef: $(FINAL_DB) flow/abstract.tcl scripts/check_lef_pins.py doc/integration.rst
+$(VIEW_DIR)/$(TOP).lef: $(FINAL_DB) flow/abstract.tcl scripts/pin_antenna.py scripts/check_lef_pins.py doc/integration.rst
 	$(call run,lef,FINAL_DB=$(FINAL_DB) LEF=$@ $(OPENROAD) flow/abstract.tcl)
 	$(PYTHON) scripts/check_lef_pins.py $@ doc/integration.rst
 

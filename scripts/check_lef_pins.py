@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the block's LEF abstract to the pin table of the integration notes.
+"""Holds the block's LEF abstract to the pin table of the integration notes,
+and checks that every signal pin carries the antenna figures the chip needs.
 
 Usage: check_lef_pins.py LEF RST
 """
@@ -9,6 +10,8 @@ import sys
 
 TABLE_HEADER = "Pins, in order along the edge"
 TOLERANCE = 0.005
+ANTENNA = re.compile(r"(ANTENNAPARTIALMETALAREA|ANTENNAPARTIALCUTAREA|ANTENNADIFFAREA|ANTENNAGATEAREA)"
+                     r" (\d+\.\d+)(?: LAYER (\S+))? ;$")
 
 
 def read_lef(path):
@@ -17,12 +20,44 @@ def read_lef(path):
     pins = []
     for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.S | re.M):
         body = match.group(2)
-        layers = re.findall(r"LAYER (\S+) ;", body)
+        ports = "".join(re.findall(r"^    PORT\n(.*?)^    END$", body, re.S | re.M))
+        layers = re.findall(r"LAYER (\S+) ;", ports)
         rects = [tuple(float(value) for value in rect)
-                 for rect in re.findall(r"RECT (\S+) (\S+) (\S+) (\S+) ;", body)]
+                 for rect in re.findall(r"RECT (\S+) (\S+) (\S+) (\S+) ;", ports)]
         use = re.search(r"USE (\S+) ;", body).group(1)
-        pins.append({"name": match.group(1), "use": use, "layers": layers, "rects": rects})
+        direction = re.search(r"DIRECTION (\S+) ;", body).group(1)
+        antenna = []
+        unread = []
+        for line in body.splitlines():
+            line = line.strip()
+            if not line.startswith("ANTENNA") or line == "ANTENNAMODEL OXIDE1 ;":
+                continue
+            figure = ANTENNA.match(line)
+            if figure:
+                antenna.append(figure.groups())
+            else:
+                unread.append(line)
+        pins.append({"name": match.group(1), "use": use, "direction": direction, "layers": layers,
+                     "rects": rects, "antenna": antenna, "unread": unread})
     return width, height, pins
+
+
+def antenna_failures(pin):
+    """What a signal pin lacks of the figures the chip's antenna check reads."""
+    name = pin["name"]
+    failures = ["%s: antenna line not understood: %s" % (name, line) for line in pin["unread"]]
+    kinds = [kind for kind, value, layer in pin["antenna"]]
+    metal = {layer for kind, value, layer in pin["antenna"] if kind == "ANTENNAPARTIALMETALAREA"}
+    for kind, value, layer in pin["antenna"]:
+        if kind.startswith("ANTENNAPARTIAL") and layer is None:
+            failures.append("%s: %s without a layer" % (name, kind))
+    if pin["direction"] == "INPUT" and kinds.count("ANTENNAGATEAREA") != 1:
+        failures.append("%s: input without one ANTENNAGATEAREA" % name)
+    if pin["direction"] == "OUTPUT" and kinds.count("ANTENNADIFFAREA") != 1:
+        failures.append("%s: output without one ANTENNADIFFAREA" % name)
+    for layer in sorted(set(pin["layers"]) - metal):
+        failures.append("%s: no ANTENNAPARTIALMETALAREA on its pin layer %s" % (name, layer))
+    return failures
 
 
 def expand(item):
@@ -113,6 +148,10 @@ def main():
                 failures.append("%s is at %.3f on the %s edge, the table puts it at %.3f" % (
                     name, position, row["edge"], wanted))
 
+    for pin in signal:
+        if pin["direction"] != "INOUT":
+            failures.extend(antenna_failures(pin))
+
     for name in ("VDD", "VSS"):
         supply = [pin for pin in pins if pin["name"] == name]
         if not supply:
@@ -124,7 +163,8 @@ def main():
         print("FAIL " + failure)
     if failures:
         return 1
-    print("%s: %d signal pins in the order and places of the pin table, supply pins on TopMetal1" % (
+    print("%s: %d signal pins in the order and places of the pin table, with antenna figures, "
+          "supply pins on TopMetal1" % (
         lef_path, len(listed)))
     return 0
 
