@@ -183,8 +183,9 @@ $(VIEW_DIR)/$(TOP).%.sdc: $(FINAL_DB) $(VIEW_DIR)/$(TOP)_slow.spef flow/views.tc
 
 # With several threads the model writer gave the forwarded clocks' arcs from
 # a rising oscillator edge to a falling output different values from one run
-# to the next (-0.00046 or 2.63890 ns in func7 at the slow corner), so the
-# models are written with one thread.
+# to the next (-0.00046 or 2.63890 ns in func7 at the slow corner). These
+# arcs have no path and flow/views.tcl now removes them, but the models are
+# still written with one thread, so that every run gives the same file.
 OPENROAD_MODEL := openroad -threads 1 -no_init -no_splash -exit
 
 define timing_model
