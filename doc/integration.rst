@@ -22,8 +22,8 @@ edges and on Metal3 on the west and east edges, ten tracks apart.
 Pin places are pin centres along the edge, x for the north and south
 edges and y for the west and east ones, from the die's south-west corner.
 The LEF lists the pins in the order of this table, and
-``scripts/check_lef_pins.py`` fails ``make views`` when a pin has moved or
-the order differs.
+``scripts/check_lef_pins.py`` fails ``make views`` when a pin has moved,
+the order differs or a signal pin lacks its antenna figures.
 
 ====== ========== ====== ======== ======== ===== ==========================================================
 Edge   Place      Layer  First    Last     Pitch Pins, in order along the edge
@@ -46,6 +46,39 @@ the front end's pin order.
 
 The LEF obstructs Metal1 to Metal5 over the whole outline. TopMetal1 holds
 only the supply pins, and TopMetal2 is free for the chip.
+
+Every signal pin in the LEF carries the antenna figures of the block's part
+of its net, so that the chip's antenna check can add its own wire to them.
+``make views`` takes them from the final database and the kit's cell LEF.
+
+============================ ==================================================================
+Figure                       Block's part of the net
+============================ ==================================================================
+``ANTENNAGATEAREA``          inputs: the kit's gate area of every cell input on the net
+``ANTENNADIFFAREA``          outputs: the driving cell's diffusion, and an antenna diode's
+``ANTENNAPARTIALMETALAREA``  every pin: the net's metal on each layer, the pin shape included
+``ANTENNAPARTIALCUTAREA``    every pin: the cut area of the net's vias on each via layer
+============================ ==================================================================
+
+Each input drives one buffer or multiplexer, and ``osc_a_clk`` also an
+antenna diode. ``apb_penable`` and 26 bits of ``apb_pwdata`` reach no cell,
+so their gate area is 0. Outputs are driven by ``sg13g2_buf_1``,
+``sg13g2_buf_4`` or ``sg13g2_buf_8``.
+
+Metal and cut areas below are summed over the layers. The figures are run 22's.
+
+=============== ========== =============== =========== ========= ================
+Pin             Gate (um2) Diffusion (um2) Metal (um2) Cut (um2) Layers
+=============== ========== =============== =========== ========= ================
+``osc_a_clk``   0.3146     2.0154          69.25       0.253     Metal1 to Metal4
+``pclk``        0.2262                     99.14       0.217     Metal1 to Metal4
+``rx_valid``    0.3146                     34.11       0.181     Metal1 to Metal3
+``scan_in[7]``  0.1807                     8.72        0.217     Metal1 to Metal5
+``apb_penable`` 0                          0.16                  Metal3
+``rx_clk``                 2.8272          3.93        0.036     Metal1 to Metal2
+``tx_clk``                 2.8272          3.79        0.181     Metal1 to Metal4
+=============== ========== =============== =========== ========= ================
+
 
 Power
 -----
@@ -287,7 +320,9 @@ File                                  Contents                                  
 ===================================== ================================================ =========
 
 The committed LEF and timing models were written from run 22's routed
-database.
+database, before the LEF carried antenna figures and before ``make views``
+removed the forwarded clocks' tables without a path (Open items at
+hand-off).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -298,11 +333,13 @@ constraints without the neighbours' driving cells, since the chip's own
 drivers are timed at the chip. Inputs carry setup and hold arcs and outputs
 clock-to-output arcs, all from the running oscillator's port. The forwarded
 clocks ``rx_clk`` and ``tx_clk`` are outputs timed from that port too, so
-the chip defines its generated clocks on them. Their arcs from a rising
-oscillator edge to a falling output, and the reverse, are filled in by the
-model writer and have no path in the block, so the chip should time these
-ports from the arcs of like edges. OCV derates and clock
-uncertainty are left to the chip's run.
+the chip defines its generated clocks on them. The clock reaches them
+through non-inverting stages only, so each port rises after a rising
+oscillator edge and falls after a falling one, and its model has just these
+two arcs. The model writer also gives tables for the other two transitions,
+which have no path, and ``make views`` removes them and names them in the
+model's header. OCV derates and clock uncertainty are left to the chip's
+run.
 
 ================================= ====== ======= =================================== =============
 File                              Mode   Corner  Cells and SRAMs                     Parasitics
@@ -330,6 +367,8 @@ This item matters to the chip. The block has no miss in run 22.
 =============================================== ================================================ ======
 Item                                            Figure                                           Run
 =============================================== ================================================ ======
-Antenna figures on the LEF pins                 none yet, every input drives at most one buffer  22
-                                                or mux, and ``osc_a_clk`` also a diode
+Committed LEF and timing models older than      no antenna figures on the pins, and the          22
+those that ``make views`` writes                forwarded clocks' four tables without a path in
+                                                each model, so sign-off's ``rebuilt`` check
+                                                fails until ``make views-update``
 =============================================== ================================================ ======

@@ -83,8 +83,9 @@ mutants caught, the one left proved equivalent by `make proofs`, line and
 branch coverage above 90%), unit benches for every unit, the four-state
 start-up simulation, the constraints for func8, func7 and shift, the flow
 from synthesis through placement, scan, clock tree, shift hold, routing,
-the fix-up stage and GDS, the hand-off views with the LEF pin check, the
-scan shift simulation of the final netlist, and the netlist switch test.
+the fix-up stage and GDS, the hand-off views with antenna figures on the
+LEF pins and the LEF pin check, the scan shift simulation of the final
+netlist, and the netlist switch test.
 
 Run 22 closed the two misses that run 20 left. A BANDWIDTH write whose
 setup phase fell in the first `pclk` cycle after an APB reset alone
@@ -100,11 +101,15 @@ The RTL was frozen at commit 8ca1666. The four changes since, each with its
 reason, are listed in `runs/rtl_freeze.rst`.
 
 Open, with no sign-off item behind them:
-- The LEF's pins carry no antenna figures.
 - The delay chain code of the clock tree stage and the shift hold stage is
   written twice.
 
-`signoff/pending` is empty.
+Open in sign-off: the LEF and timing models committed in `views/` are
+older than those that `make views` now writes, which carry antenna figures
+on the LEF pins and no forwarded clock tables without a path
+(`runs/hand_off_views.rst`). Sign-off's `rebuilt` check fails on all seven
+until `make views-update` replaces them. `signoff/pending` is empty, so
+`make signoff` fails on that check.
 
 ## Documents
 
@@ -137,7 +142,7 @@ early sign-off run and the floorplan check).
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks, the four-state start-up simulation, the proofs, the shift gate check, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make final` | scan, clock tree, shift hold, routing, the fix-up stage, GDS and the final database |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty for func8 and func7 at each corner, netlist, SPEF at each corner and SDC of each mode, with the LEF checked against the pin table |
+| `make views` | the hand-off views in `build/views`: GDS, LEF with antenna figures, Liberty for func8 and func7 at each corner, netlist, SPEF at each corner and SDC of each mode, with the LEF checked against the pin table |
 | `make views-update` | copies the built LEF and Liberty over the committed ones in `views/` |
 | `make signoff` | everything above, then our clock reports, the four-state simulation, the proofs, the shift gate check, the floorplan check, the scan shift simulation of the final netlist, the netlist switch test and the complete sign-off run with `--record` |
 | `make switch-test` | the netlist switch test at the slow and fast corners |
