@@ -78,6 +78,13 @@ module switch_tb;
   endtask
 
   // Clocks
+  // The periods are in the ratio 7:8, so osc_b's rising edges fall on only
+  // seven points 1.302 ns apart within an osc_a period. The osc_b_offset
+  // plusarg delays osc_b by a fraction of that step to reach other points.
+  real osc_b_offset_ns = 0.0;
+  real osc_a_first_rise = -1.0;
+  real osc_b_first_rise = -1.0;
+
   initial begin
     osc_a_clk = 1'b0;
     #0.8;
@@ -86,8 +93,21 @@ module switch_tb;
 
   initial begin
     osc_b_clk = 1'b0;
-    #2.3;
+    if (!$value$plusargs("osc_b_offset=%f", osc_b_offset_ns))
+      osc_b_offset_ns = 0.0;
+    if (osc_b_offset_ns < 0.0) begin
+      $display("FAIL osc_b offset of %0.3f ns, which must not be negative", osc_b_offset_ns);
+      $finish;
+    end
+    #(2.3 + osc_b_offset_ns);
     forever #(OSC_B_PERIOD_NS / 2.0) osc_b_clk = ~osc_b_clk;
+  end
+
+  initial begin
+    @(posedge osc_a_clk) osc_a_first_rise = $realtime;
+    @(posedge osc_b_clk) osc_b_first_rise = $realtime;
+    $display("osc_b offset %0.3f ns: first rising edges osc_a_clk %0.3f ns, osc_b_clk %0.3f ns", osc_b_offset_ns,
+             osc_a_first_rise, osc_b_first_rise);
   end
 
   initial begin
