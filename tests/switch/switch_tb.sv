@@ -132,6 +132,15 @@ module switch_tb;
   int    unknown_count [2][3];
   string point_name [3];
 
+  // Each phase is also kept for the oscillator that clocks its point, which
+  // changes to the requested plan's at the first low phase longer than a
+  // switch gap. That long phase belongs to neither.
+  bit    requested_plan = 1'b0;
+  bit    point_plan [3];
+  real   plan_high [2][3];
+  real   plan_low [2][3];
+  string oscillator_name [2];
+
   task automatic clear_phases(input int scope);
     for (int point = 0; point < 3; point++) begin
       shortest_high[scope][point] = 1.0e9;
@@ -147,8 +156,16 @@ module switch_tb;
     point_name[0] = "root";
     point_name[1] = "rx_clk";
     point_name[2] = "tx_clk";
-    for (int point = 0; point < 3; point++)
+    oscillator_name[0] = "osc_a_clk";
+    oscillator_name[1] = "osc_b_clk";
+    for (int point = 0; point < 3; point++) begin
       last_edge[point] = -1.0;
+      point_plan[point] = 1'b0;
+      for (int plan = 0; plan < 2; plan++) begin
+        plan_high[plan][point] = 1.0e9;
+        plan_low[plan][point] = 1.0e9;
+      end
+    end
     clear_phases(RUN);
     clear_phases(SEGMENT);
   end
@@ -176,6 +193,12 @@ module switch_tb;
       end
       if (phase < MIN_PHASE_NS && short_count[RUN][point] <= 5)
         $display("%s %s phase of %0.3f ns ending at %0.3f ns", point_name[point], level ? "low" : "high", phase, now);
+      if (level == 1'b1 && phase > SWITCH_GAP_NS)
+        point_plan[point] = requested_plan;
+      else if (level == 1'b0 && phase < plan_high[point_plan[point]][point])
+        plan_high[point_plan[point]][point] = phase;
+      else if (level == 1'b1 && phase < plan_low[point_plan[point]][point])
+        plan_low[point_plan[point]][point] = phase;
     end
     last_edge[point] = now;
   endtask
@@ -496,6 +519,7 @@ module switch_tb;
   task automatic write_bandwidth(input bit plan, input bit at_once, input bit repeat_refused);
     logic [31:0] data;
     refused_writes = 0;
+    requested_plan = plan;
     apb_transfer(1'b1, ADDR_BANDWIDTH, {31'h0, plan}, data, write_error, at_once);
     while (repeat_refused && write_error !== 1'b0 && refused_writes < WRITE_ATTEMPTS) begin
       refused_writes++;
@@ -694,11 +718,37 @@ module switch_tb;
     complete_switch(plan, name);
   endtask
 
+  // The margin of an oscillator's shortest phase above the limit is what a
+  // shorter high or low phase at its pad may take away, so it bounds the
+  // pad's duty cycle error as a share of the period.
+  task automatic report_oscillator(input int plan, input real period_ns);
+    real   shortest;
+    string line;
+    shortest = 1.0e9;
+    line = "";
+    for (int point = 0; point < 3; point++) begin
+      if (point > 0)
+        line = {line, ", "};
+      line = {line, $sformatf("%s %0.3f and %0.3f ns", point_name[point], plan_high[plan][point],
+                              plan_low[plan][point])};
+      if (plan_high[plan][point] < shortest)
+        shortest = plan_high[plan][point];
+      if (plan_low[plan][point] < shortest)
+        shortest = plan_low[plan][point];
+    end
+    $display("%s phases, shortest high and low: %s", oscillator_name[plan], line);
+    if (shortest < 1.0e9)
+      $display("%s duty cycle at the pad: 50 +- %0.3f%%, from the shortest phase %0.3f ns and the period %0.6f ns",
+               oscillator_name[plan], 100.0 * (shortest - MIN_PHASE_NS) / period_ns, shortest, period_ns);
+  endtask
+
   task automatic finish_run();
     check_annotation();
     report(tx_valid_count == 0, $sformatf("transmitter muted: tx_valid high or unknown on %0d edges", tx_valid_count));
     for (int point = 0; point < 3; point++)
       report_phases(point);
+    report_oscillator(0, OSC_A_PERIOD_NS);
+    report_oscillator(1, OSC_B_PERIOD_NS);
     $display("%0d core cycles, %0.3f ns", cycle, $realtime);
     $display("SWITCH TEST %s", failures == 0 ? "PASS" : "FAIL");
     $finish;
