@@ -50,7 +50,7 @@ else
 TREE_INPUT := $(PLACE_DB)
 endif
 
-.PHONY: all synth floorplan pdn place scan cts hold route eco final views views-update gds signoff clocks-cts clocks-route switch-test ci unit cases proofs shift-gates clean FORCE
+.PHONY: all synth floorplan pdn place scan cts hold route eco final views views-update gds signoff clocks-cts clocks-route switch-test switch-sweep ci unit cases proofs shift-gates clean FORCE
 all: final views
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -233,6 +233,17 @@ switch-test: $(SWITCH_SDF)
 	wait $$fast || status=1; \
 	cat $(BUILD)/switch/slow.log $(BUILD)/switch/fast.log; \
 	exit $$status
+
+# Switch test at eight osc_b offsets, not part of sign-off
+# Each simulation takes one core and about half an hour. The slow corner's
+# run SWEEP_JOBS at once, then the fast corner runs at the offset with the
+# shortest phase. SWEEP_OFFSETS, a list in ns separated by commas, runs
+# other offsets than the eight.
+SWEEP_JOBS ?= 8
+SWEEP_OFFSETS ?=
+switch-sweep: $(SWITCH_SDF)
+	@BUILD=$(BUILD) $(PYTHON) tests/switch/sweep --jobs $(SWEEP_JOBS) $(if $(SWEEP_OFFSETS),--offsets $(SWEEP_OFFSETS)) \
+		| tee $(BUILD)/switch/sweep.log
 
 # Sign-off on the routed design, after every view and clock report
 # The switch test's two simulations run beside the sign-off run, which
