@@ -369,7 +369,8 @@ The bench drives ``osc_a_clk`` at 9.114583 ns and ``osc_b_clk`` at
 10.416667 ns, with both duty cycles at 50%, and feeds the workload case,
 whose eight symbols it repeats as often as the run needs. It measures every
 high and low phase at the root (the output of ``u_clock_switch.u_root``)
-and at ``rx_clk`` and ``tx_clk``. After each switch it presents the next
+and at ``rx_clk`` and ``tx_clk``, over the whole run and for each
+oscillator. After each switch it presents the next
 symbol start on the first or second edge of the new clock and reads STATUS
 over APB. Every switch is held to the same checks:
 
@@ -419,6 +420,40 @@ and SYMBOL_COUNT stayed where it was.
 A switch that misses the new clock or shortens a phase leaves the core in
 no known state, so the run stops there and says which switches it left
 out. Any other failure is reported and the run goes on.
+
+A phase counts for the oscillator that the last BANDWIDTH write requested
+from the end of the first low phase longer than 7 ns at that point, which
+only a switch gives, and that long phase counts for neither. The bench
+prints each oscillator's shortest phases and the duty cycle error at its
+pad that the 4.5 ns limit leaves, as the integration notes explain under
+Oscillator duty cycle.
+
+Oscillator offsets
+~~~~~~~~~~~~~~~~~~
+
+On the 1 ps simulation grid the half periods round to 4.557 and 5.208 ns,
+so the two oscillators run at exactly 9.114 and 10.416 ns, in the ratio
+7:8. Their edges repeat together every 72.912 ns, and within that time the
+rising edges of each fall on points 1.302 ns apart in the other's period.
+A switch can therefore only meet the few relative phases that the start
+of the two clocks allows. ``osc_a_clk`` first rises at 5.357 ns and
+``osc_b_clk`` at 7.508 ns, later by ``OSC_B_OFFSET`` ns when
+``tests/switch/run`` is given that variable, and the bench prints both
+edges. ``SWITCH_WORK`` gives the run its own work folder. Without them the
+test is the one that ``make switch-test`` and ``make signoff`` run.
+
+``make switch-sweep`` runs the five switches at eight offsets 0.163 ns
+apart, 0 to 1.141 ns, which sample that 1.302 ns step. The slow corner's
+runs go side by side in ``build/switch/sweep_slow_OFFSET``, then the fast
+corner runs at the offset with the shortest phase at any of the three
+points, the smallest such offset on a tie. The sweep prints one table with
+the shortest phase at each point, the most cycles to framing and the
+result of every run, and the duty cycle error each oscillator may have. A
+run that fails, crashes, reaches its time limit or leaves out one of these
+figures stays in the table as a failure and fails the sweep.
+``SWEEP_JOBS`` sets how many runs go at once (8) and ``SWEEP_OFFSETS`` a
+list of other offsets, and ``tests/switch/sweep --report`` prints the table
+again from the work folders. The sweep is not part of sign-off.
 
 Two checks show that the delays are real. The simulated rise and fall of
 the root inverter and of its heaviest wire match the SDF within 0.4 ps, and
@@ -694,6 +729,8 @@ gates open in scan shift       ``make shift-gates``               ``SCE`` of one
 mutant 28 equivalent           ``make proofs``                    bound -8,190, which differs
 phases and framing at a clock  ``make switch-test``               handshake cut by
 switch on the routed netlist                                      ``tests/switch/cut_handshake.py``, switch 1
+every offset of the sweep      ``make switch-sweep``              a 150 s time limit, and logs without
+                                                                  one framing line or one duty figure
 ============================== ================================== ===========================================
 
 Weaknesses
