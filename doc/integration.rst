@@ -267,6 +267,36 @@ Switch in the first cycles after an APB reset   passes, the write completes with
 alone                                           states and ``apb_pslverr`` low
 =============================================== ================================================ ======
 
+Oscillator duty cycle
+~~~~~~~~~~~~~~~~~~~~~
+
+The switch test drives both oscillators at exactly 50% duty cycle. A high
+or low phase that is shorter at the pad reaches the root and both
+forwarded clocks shortened by the same time, so the margin of an
+oscillator's shortest phase above the specification's 4.5 ns limit is all
+that its duty cycle error may take. The allowed range is 50% plus or minus
+that margin over the period. For ``osc_a_clk`` it is
+(4.527 - 4.5) / 9.114583 = 0.296%.
+
+============= =========== ============================ ====================== ======
+Oscillator    Period (ns) Shortest phase in the test   Duty cycle at the pad  Run
+============= =========== ============================ ====================== ======
+``osc_a_clk`` 9.114583    4.527 ns, low, root          49.70% to 50.30%       22
+``osc_b_clk`` 10.416667   5.174 ns, low, root          43.53% to 56.47%       22
+============= =========== ============================ ====================== ======
+
+Both phases are the slow corner's. They were the same at the osc_b offsets
+of 0, 0.163 and 0.652 ns, because they come from the clock tree's rise and
+fall difference and not from the switch. At the
+fast corner they are 4.548 and 5.195 ns. ``make switch-sweep`` prints the
+same figures from its own runs.
+
+The range for ``osc_a_clk`` is much narrower than the 45% to 55% that board
+oscillators commonly specify. The 4.5 ns limit lies only 57 ps below the
+half period at 109.714 MHz, and the tree's rise and fall difference takes
+30 ps of that. The oscillator chosen for ``osc_a_clk``, with its board
+path to the pad, must keep its duty cycle within this range.
+
 Hand-off views
 --------------
 
@@ -325,11 +355,12 @@ as sign-off's own extraction does.
 Open items at hand-off
 ----------------------
 
-This item matters to the chip. The block has no miss in run 22.
+These items matter to the chip. The block has no miss in run 22.
 
 =============================================== ================================================ ======
 Item                                            Figure                                           Run
 =============================================== ================================================ ======
 Antenna figures on the LEF pins                 none yet, every input drives at most one buffer  22
                                                 or mux, and ``osc_a_clk`` also a diode
+Duty cycle of ``osc_a_clk`` at its pad          49.70% to 50.30%, from the switch test           22
 =============================================== ================================================ ======
