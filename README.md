@@ -101,6 +101,12 @@ reason, are listed in `runs/rtl_freeze.rst`.
 
 Open, with no sign-off item behind them:
 - The LEF's pins carry no antenna figures.
+- `osc_a_clk` must hold its duty cycle within 49.70% to 50.30% at its pad,
+  since run 22's shortest phase of 4.527 ns is all the margin above the
+  4.5 ns limit (`doc/integration.rst`, Oscillator duty cycle).
+- The switch test at eight `osc_b` offsets (`make switch-sweep`) has not
+  been run in full. At offsets 0.163 and 0.652 ns on run 22 it passes with
+  the same phases as at offset 0 (`runs/switch_sweep.rst`).
 - The delay chain code of the clock tree stage and the shift hold stage is
   written twice.
 
@@ -141,6 +147,7 @@ early sign-off run and the floorplan check).
 | `make views-update` | copies the built LEF and Liberty over the committed ones in `views/` |
 | `make signoff` | everything above, then our clock reports, the four-state simulation, the proofs, the shift gate check, the floorplan check, the scan shift simulation of the final netlist, the netlist switch test and the complete sign-off run with `--record` |
 | `make switch-test` | the netlist switch test at the slow and fast corners |
+| `make switch-sweep` | the netlist switch test at eight `osc_b` offsets at the slow corner, and at the fast corner at the offset with the shortest phase, not part of `make signoff` |
 | `make unit` | the unit benches under `tests/unit/` |
 | `make proofs` | the proof that mutant 28 of the transform rounding is equivalent |
 | `make shift-gates` | the bench's scan run with a check that every clock gate is open in scan shift |
