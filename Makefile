@@ -235,10 +235,10 @@ switch-test: $(SWITCH_SDF)
 	exit $$status
 
 # Switch test at eight osc_b offsets, not part of sign-off
-# Each simulation takes one core and about half an hour. The slow corner's
-# run SWEEP_JOBS at once, then the fast corner runs at the offset with the
-# shortest phase. SWEEP_OFFSETS, a list in ns separated by commas, runs
-# other offsets than the eight.
+# Each simulation takes one core and about half an hour. SWEEP_JOBS of the
+# slow corner's simulations run at once, then the fast corner runs at the
+# offset with the shortest phase. SWEEP_OFFSETS, a list in ns separated by
+# commas, runs other offsets than the eight.
 SWEEP_JOBS ?= 8
 SWEEP_OFFSETS ?=
 switch-sweep: $(SWITCH_SDF)
