@@ -78,6 +78,13 @@ module switch_tb;
   endtask
 
   // Clocks
+  // The periods are in the ratio 7:8, so osc_b's rising edges fall on only
+  // seven points 1.302 ns apart within an osc_a period. The osc_b_offset
+  // plusarg delays osc_b by a fraction of that step to reach other points.
+  real osc_b_offset_ns = 0.0;
+  real osc_a_first_rise = -1.0;
+  real osc_b_first_rise = -1.0;
+
   initial begin
     osc_a_clk = 1'b0;
     #0.8;
@@ -86,8 +93,21 @@ module switch_tb;
 
   initial begin
     osc_b_clk = 1'b0;
-    #2.3;
+    if (!$value$plusargs("osc_b_offset=%f", osc_b_offset_ns))
+      osc_b_offset_ns = 0.0;
+    if (osc_b_offset_ns < 0.0) begin
+      $display("FAIL osc_b offset of %0.3f ns, which must not be negative", osc_b_offset_ns);
+      $finish;
+    end
+    #(2.3 + osc_b_offset_ns);
     forever #(OSC_B_PERIOD_NS / 2.0) osc_b_clk = ~osc_b_clk;
+  end
+
+  initial begin
+    @(posedge osc_a_clk) osc_a_first_rise = $realtime;
+    @(posedge osc_b_clk) osc_b_first_rise = $realtime;
+    $display("osc_b offset %0.3f ns: first rising edges osc_a_clk %0.3f ns, osc_b_clk %0.3f ns", osc_b_offset_ns,
+             osc_a_first_rise, osc_b_first_rise);
   end
 
   initial begin
@@ -112,6 +132,15 @@ module switch_tb;
   int    unknown_count [2][3];
   string point_name [3];
 
+  // Each phase is also kept for the oscillator that clocks its point, which
+  // changes to the requested plan's at the first low phase longer than a
+  // switch gap. That long phase belongs to neither.
+  bit    requested_plan = 1'b0;
+  bit    point_plan [3];
+  real   plan_high [2][3];
+  real   plan_low [2][3];
+  string oscillator_name [2];
+
   task automatic clear_phases(input int scope);
     for (int point = 0; point < 3; point++) begin
       shortest_high[scope][point] = 1.0e9;
@@ -127,8 +156,16 @@ module switch_tb;
     point_name[0] = "root";
     point_name[1] = "rx_clk";
     point_name[2] = "tx_clk";
-    for (int point = 0; point < 3; point++)
+    oscillator_name[0] = "osc_a_clk";
+    oscillator_name[1] = "osc_b_clk";
+    for (int point = 0; point < 3; point++) begin
       last_edge[point] = -1.0;
+      point_plan[point] = 1'b0;
+      for (int plan = 0; plan < 2; plan++) begin
+        plan_high[plan][point] = 1.0e9;
+        plan_low[plan][point] = 1.0e9;
+      end
+    end
     clear_phases(RUN);
     clear_phases(SEGMENT);
   end
@@ -156,6 +193,12 @@ module switch_tb;
       end
       if (phase < MIN_PHASE_NS && short_count[RUN][point] <= 5)
         $display("%s %s phase of %0.3f ns ending at %0.3f ns", point_name[point], level ? "low" : "high", phase, now);
+      if (level == 1'b1 && phase > SWITCH_GAP_NS)
+        point_plan[point] = requested_plan;
+      else if (level == 1'b0 && phase < plan_high[point_plan[point]][point])
+        plan_high[point_plan[point]][point] = phase;
+      else if (level == 1'b1 && phase < plan_low[point_plan[point]][point])
+        plan_low[point_plan[point]][point] = phase;
     end
     last_edge[point] = now;
   endtask
@@ -476,6 +519,7 @@ module switch_tb;
   task automatic write_bandwidth(input bit plan, input bit at_once, input bit repeat_refused);
     logic [31:0] data;
     refused_writes = 0;
+    requested_plan = plan;
     apb_transfer(1'b1, ADDR_BANDWIDTH, {31'h0, plan}, data, write_error, at_once);
     while (repeat_refused && write_error !== 1'b0 && refused_writes < WRITE_ATTEMPTS) begin
       refused_writes++;
@@ -674,11 +718,37 @@ module switch_tb;
     complete_switch(plan, name);
   endtask
 
+  // The margin of an oscillator's shortest phase above the limit is what a
+  // shorter high or low phase at its pad may take away, so it bounds the
+  // pad's duty cycle error as a share of the period.
+  task automatic report_oscillator(input int plan, input real period_ns);
+    real   shortest;
+    string line;
+    shortest = 1.0e9;
+    line = "";
+    for (int point = 0; point < 3; point++) begin
+      if (point > 0)
+        line = {line, ", "};
+      line = {line, $sformatf("%s %0.3f and %0.3f ns", point_name[point], plan_high[plan][point],
+                              plan_low[plan][point])};
+      if (plan_high[plan][point] < shortest)
+        shortest = plan_high[plan][point];
+      if (plan_low[plan][point] < shortest)
+        shortest = plan_low[plan][point];
+    end
+    $display("%s phases, shortest high and low: %s", oscillator_name[plan], line);
+    if (shortest < 1.0e9)
+      $display("%s duty cycle at the pad: 50 +- %0.3f%%, from the shortest phase %0.3f ns and the period %0.6f ns",
+               oscillator_name[plan], 100.0 * (shortest - MIN_PHASE_NS) / period_ns, shortest, period_ns);
+  endtask
+
   task automatic finish_run();
     check_annotation();
     report(tx_valid_count == 0, $sformatf("transmitter muted: tx_valid high or unknown on %0d edges", tx_valid_count));
     for (int point = 0; point < 3; point++)
       report_phases(point);
+    report_oscillator(0, OSC_A_PERIOD_NS);
+    report_oscillator(1, OSC_B_PERIOD_NS);
     $display("%0d core cycles, %0.3f ns", cycle, $realtime);
     $display("SWITCH TEST %s", failures == 0 ? "PASS" : "FAIL");
     $finish;
