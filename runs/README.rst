@@ -95,6 +95,9 @@ Module                        From                   To                         
 ``ecr_equalizer`` multiplier  ``imaginary_saved``    ``delayed_result``             -0.006
 ============================= ====================== ============================== ==========
 
+:doc:`decap` traces the Metal1 spacing fault of decap cells on a copy of
+run 22's final database and gives each decap cell's capacitance.
+
 The power grid was first designed on a development netlist before the units
 landed, see :doc:`grid_channels`, and got its Metal5 straps over the logic
 back in run 7, see :doc:`grid_metal5`.
