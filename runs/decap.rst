@@ -17,8 +17,8 @@ fill has Metal1 only in its two rails, so the router treats a filled site
 as free for Metal1 wires and for the Metal1 pads of its Via1 pin access
 (run 22 has 10,011 um of Metal1 wire). A decap cell has supply fingers over
 most of its height. The LEF's VDD shapes of ``sg13g2_decap_8`` run down to
-y = 1.475 um and its VSS shapes up to 1.81 um, in a 3.78 um row. Those fingers land on or beside the wires and
-pads that the router placed there.
+y = 1.475 um and its VSS shapes up to 1.81 um, in a 3.78 um row. Those
+fingers land on or beside the wires and pads that the router placed there.
 
 The cells' own layouts are clean where they abut. Every master of the
 library but the antenna diode, 83 in all, placed beside, above and below
@@ -76,7 +76,7 @@ leaves slivers at a window's edge, which M1.a flags in both layouts, so
 only markers more than 0.5 um inside a window count below.
 
 ============================= ======================== ============ =====================
-Window                        Corner (um)              Run 22       Decap after routing
+Window                        South-west corner (um)   Run 22       Decap after routing
 ============================= ======================== ============ =====================
 West region                   (100, 100)               0            66 M1.b, 1 M1.a
 Central channel, column 1     (1,500, 420)             0            68 M1.b
@@ -92,8 +92,9 @@ or the finger has merged with a signal wire that it shorts and the marker
 is the notch between them (158), or the other side is a finger merged with
 a pad or a wire (8). None lies against a neighbour's pin. Three examples:
 
-- ``DECAP_46_427`` (``decap_8``) has a VDD finger edge at y = 187.40 um,
-  0.03 um below the Metal1 wire of net ``_08418_`` (x = 217.5 to 218.0 um)::
+- ``DECAP_46_427`` (``decap_8``) has a VDD finger that ends at y = 187.43
+  um, 0.03 um above the Metal1 wire of net ``_08418_`` (x = 217.5 to 217.8
+  um)::
 
       edge-pair: (217.328,187.4;217.942,187.4)|(217.765,187.43;217.505,187.43)
 
@@ -116,10 +117,10 @@ report holds exactly 10,000 shorts, all west of x = 1,110 um, so it stops
 at that number. A checker run on the west window alone gives 293 shorts
 and 76 spacing markers where the whole-die report has 291 and 76. The one
 marker that both databases share is a Metal2 minimum width at (2348.05,
-455.56) um, which sign-off's routing check, which drops the checker's
-tile-edge markers, did not report on run 22. A short merges the two shapes
-in the GDS, so the kit's deck shows it only where it leaves a notch.
-Sign-off's ``lvs`` check would report it as a short.
+455.56) um. Sign-off's routing check leaves out the checker's markers at
+its tile edges and found none on run 22. A short merges the two shapes in
+the GDS, so the kit's deck shows it only where it leaves a notch. It is a
+short for LVS, which we did not run on these layouts.
 
 Capacitance
 -----------
@@ -127,7 +128,7 @@ Capacitance
 ``scripts/decap_capacitance.py`` runs ngspice on the kit's transistor
 netlist of each decap cell with the kit's MOS models, and takes the
 capacitance from the imaginary part of the supply current in an AC run at
-the core clock's 109.714 MHz. It agrees with a run at 1 MHz to 0.1%. Each
+the core clock's 109.714 MHz. A run at 1 MHz gives the same figures within 0.1%. Each
 cell is a thin-oxide NMOS and PMOS with a gate length of 1 um
 (``decap_4``: 0.42 and 1.0 um wide, ``decap_8``: 0.84 and 2.0 um), so the
 figures follow the gate area. They are estimates from the device models
@@ -163,8 +164,8 @@ gate, 2,037 cells. On the experiment's database::
 
 A fifth of the decap capacitance lies within 10 um of a clock cell, and 57
 clock cells have none that close. The regions follow the SRAM columns found
-in the database, as in the plan's floorplan section (west of x = 1,233.12
-um, east of x = 3,786.40 um). On run 22's database the report stops with
+in the database, as in the floorplan section of the design specification
+(west of x = 1,233.12 um, east of x = 3,786.40 um). On run 22's database the report stops with
 ``decap: FAIL the database holds no decap cell`` and exit status 1.
 
 What was not run
