@@ -36,8 +36,8 @@ Metal1 table (``tables=metal1``, ``no_feol``, ``no_beol``, ``no_pin``,
 ``no_forbidden``, ``no_offgrid``, ``no_angle``), flat, one thread. The
 router's checker (``drt::check_drc``) ran on the whole database.
 
-The placement needed two workarounds, and the new flow will meet both.
-``filler_placement`` with the two decap masters alone stops on the first
+The placement needed two workarounds, and the new flow's route stage will
+meet both. ``filler_placement`` with the two decap masters alone stops on a
 gap that 7-site and 4-site cells can't fill exactly::
 
     [ERROR DPL-0002] Could not fill gap of 166 sites (79.68x3.78 um) at (2028.00, 11.34) um between ? and ?
@@ -82,7 +82,6 @@ West region                   (100, 100)               0            66 M1.b, 1 M
 Central channel, column 1     (1,500, 420)             0            68 M1.b
 Middle gap                    (1,967, 600)             0            24 M1.b
 East region                   (3,850, 400)             0            95 M1.b
-Router's checker, whole die                            1            4,403 spacing and more than 10,000 shorts on Metal1
 ============================= ======================== ============ =====================
 
 We read each marker's two edges against the DEF with its instance, net and
@@ -112,15 +111,59 @@ a pad or a wire (8). None lies against a neighbour's pin. Three examples:
           srcs: net:VSS net:net22343
           bbox = (37.6250, 297.7000) - (37.8750, 297.8600) on Layer Metal1
 
-The router's checker found only supply against signal on Metal1. Its
-report holds exactly 10,000 shorts, all west of x = 1,110 um, so it stops
-at that number. A checker run on the west window alone gives 293 shorts
-and 76 spacing markers where the whole-die report has 291 and 76. The one
+On the whole die the router's checker found 4,403 spacing markers and
+10,000 shorts on Metal1, every one between a supply and a signal net. The
+shorts all lie west of x = 1,110 um, so the report stops at that number. A
+checker run on the west window alone gives 293 shorts and 76 spacing
+markers where the whole-die report has 291 and 76. The one
 marker that both databases share is a Metal2 minimum width at (2348.05,
 455.56) um. Sign-off's routing check leaves out the checker's markers at
 its tile edges and found none on run 22. A short merges the two shapes in
 the GDS, so the kit's deck shows it only where it leaves a notch. It is a
 short for LVS, which we did not run on these layouts.
+
+Decap before detailed routing
+-----------------------------
+
+We then ran the next release's order on run 22's global route database (the
+one ``flow/route.tcl`` writes before detailed routing): the fill came out,
+the same greedy pass placed decap and small fill, and ``detailed_route``
+ran with the stage's layers and iterations on 3 threads. It ended clean
+in 46 minutes, against 9 minutes on 8 threads for run 22::
+
+    [INFO DRT-0199]   Number of violations = 10392.
+    [INFO DRT-0199]   Number of violations = 1331.
+    [INFO DRT-0199]   Number of violations = 883.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+With the decap fingers in view the router kept off Metal1 in the free
+sites. It laid 380 um of Metal1 wire against run 22's 10,654 um in the same
+step (10,011 um in the final database), and a total wire length within 0.1%
+of run 22's. ``check_antennas`` then found 3 nets, which the stage's second
+antenna round would repair. That round and the later stages were not run.
+
+The streamed GDS has no marker inside the four windows of the table above,
+and the router's checker on the whole database gives only run 22's Metal2
+marker. The decap report on this database gives 115,513 decap cells and
+3,836.56 pF, within a few cells of the experiment's.
+
+=========================== ============== ===================== ======================
+Check                       Run 22         Decap after routing   Decap before routing
+=========================== ============== ===================== ======================
+Kit deck, four windows      0              253 M1.b, 1 M1.a      0
+Router's checker, Metal1    0              4,403 spacing,        0
+                                           over 10,000 shorts
+Router's checker, Metal2    1 (tile edge)  1 (the same)          1 (the same)
+Metal1 wire                 10,654 um      run 22's              380 um
+=========================== ============== ===================== ======================
+
+On the whole GDS the Metal1 table finished its M1.a and M1.b steps in 6
+minutes, but it was still in M1.e, the wide-metal spacing rule, after 27
+minutes (68 s on run 22), and we stopped it. The deck writes its report
+only at the end, so that run gave no count. The rails merged with the
+decap fingers form long polygons of many edges, which probably slows this
+step.
 
 Capacitance
 -----------
@@ -128,8 +171,8 @@ Capacitance
 ``scripts/decap_capacitance.py`` runs ngspice on the kit's transistor
 netlist of each decap cell with the kit's MOS models, and takes the
 capacitance from the imaginary part of the supply current in an AC run at
-the core clock's 109.714 MHz. A run at 1 MHz gives the same figures within 0.1%. Each
-cell is a thin-oxide NMOS and PMOS with a gate length of 1 um
+the core clock's 109.714 MHz. A run at 1 MHz gives the same figures within
+0.1%. Each cell is a thin-oxide NMOS and PMOS with a gate length of 1 um
 (``decap_4``: 0.42 and 1.0 um wide, ``decap_8``: 0.84 and 2.0 um), so the
 figures follow the gate area. They are estimates from the device models
 alone, without the cell's wiring or well capacitance.
@@ -165,16 +208,19 @@ gate, 2,037 cells. On the experiment's database::
 A fifth of the decap capacitance lies within 10 um of a clock cell, and 57
 clock cells have none that close. The regions follow the SRAM columns found
 in the database, as in the floorplan section of the design specification
-(west of x = 1,233.12 um, east of x = 3,786.40 um). On run 22's database the report stops with
-``decap: FAIL the database holds no decap cell`` and exit status 1.
+(west of x = 1,233.12 um, east of x = 3,786.40 um). On run 22's database
+the report stops with ``decap: FAIL the database holds no decap cell`` and
+exit status 1.
 
 What was not run
 ----------------
 
-The Metal1 table did not finish on the whole decap GDS, so the deck's
-total is sampled in four windows of 0.04 mm2 each, and the router's total
-of shorts is a lower bound. The extra rules, the front-end rules and LVS
-were not run on the decap layouts. The abutment test placed every master
-once on each side of a decap cell and above and below one, with
-``fill_1`` and ``fill_2`` between decap cells, but not every pair of
-orientations.
+The Metal1 table did not finish on either whole decap GDS, so the deck's
+figures are sampled in four windows of 0.04 mm2 each, and the router's
+total of shorts is a lower bound. The extra rules, the front-end rules,
+the other back-end tables and LVS were not run on the decap layouts, so
+sign-off's DRC and LVS on the new flow's layout will give the first
+complete result for decap placed before detailed routing. The abutment
+test placed every master once on each side of a decap cell and above and
+below one, with ``fill_1`` and ``fill_2`` between decap cells, but not every
+pair of orientations.
