@@ -264,6 +264,8 @@ signoff:
 	openroad -python -exit scripts/check_floorplan.py $(PLACE_DB) || status=1; \
 	INPUT_DB=$(FINAL_DB) $(OPENROAD) scripts/spare_report.tcl > $(FINAL_DIR)/spares.rpt 2>&1 || status=1; \
 	tail -12 $(FINAL_DIR)/spares.rpt; \
+	INPUT_DB=$(FINAL_DB) $(OPENROAD) scripts/decap_report.tcl > $(FINAL_DIR)/decap.rpt 2>&1 || status=1; \
+	grep -A30 "^cell " $(FINAL_DIR)/decap.rpt || tail -5 $(FINAL_DIR)/decap.rpt; \
 	tests/scan/run $(FINAL_DIR)/$(TOP).v $(BUILD)/scan/chains.txt || status=1; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff || status=1; \
 	wait $$switch || status=1; \

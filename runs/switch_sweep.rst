@@ -1,9 +1,9 @@
-Switch test at several oscillator offsets, run 22
-=================================================
+Switch test at eight oscillator offsets, runs 22 and 23
+=======================================================
 
-**The full sweep of eight offsets has not been run.** This record covers
-the trial of the mechanism on run 22's final netlist and SDF, at three of
-the eight offsets.
+The full sweep ran on run 23, the release 1.1 layout, and passes at all
+eight offsets at the slow corner and at the worst of them at the fast
+corner. The mechanism was first tried on run 22 at three offsets.
 
 Cause
 -----
@@ -27,10 +27,10 @@ the worst of them, as the verification plan describes under Oscillator
 offsets. The bench now also prints the shortest phases of each oscillator
 and the duty cycle error that the 4.5 ns limit leaves at its pad.
 
-What ran
---------
+Trial on run 22
+---------------
 
-All runs are on commit 8c3e925 with run 22's final netlist and the SDFs
+The trial runs are on commit 8c3e925 with run 22's final netlist and the SDFs
 that ``make signoff`` wrote from it, in a build folder that held only its
 ``final``, ``switch`` and ``flow`` folders. Make would have rebuilt the
 flow for the SDFs' dependency, so the sweep ran as::
@@ -100,13 +100,56 @@ figure, and on a slow run whose root phase was set to 4.412 ns and its
 verdict to FAIL. That offset then became the worst, and its fast run,
 which did not exist, failed as well.
 
+Full sweep on run 23
+--------------------
+
+``make switch-sweep SWEEP_JOBS=8`` ran on a complete build folder of run
+23 (``make final`` on commit c3ae42d), on commit cc2ad51. It wrote both
+SDFs from the final database and ran the eight slow-corner simulations at
+once, then the fast corner at offset 0, since all eight tied::
+
+    Offset (ns) Corner  Root (ns)  rx_clk (ns)  tx_clk (ns)  Framing (cycles)  Time (min)  Result
+    0.000       slow    4.527      4.547        4.524        25,373            25          pass
+    0.163       slow    4.527      4.547        4.524        25,373            25          pass
+    0.326       slow    4.527      4.547        4.524        25,373            25          pass
+    0.489       slow    4.527      4.547        4.524        25,373            24          pass
+    0.652       slow    4.527      4.547        4.524        25,373            26          pass
+    0.815       slow    4.527      4.547        4.524        25,373            25          pass
+    0.978       slow    4.527      4.547        4.524        25,373            25          pass
+    1.141       slow    4.527      4.547        4.524        25,373            24          pass
+    0.000       fast    4.548      4.553        4.547        25,374            22          pass
+
+    Oscillator  Period (ns)  Shortest phase (ns)  Offset (ns)  Corner  Duty cycle at the pad
+    osc_a_clk   9.114583     4.524                0.000        slow    50 +- 0.263%
+    osc_b_clk   10.416667    5.171                0.000        slow    50 +- 6.442%
+
+    9 simulations in 50 min
+    SWITCH SWEEP PASS
+
+The osc_b edges start 0.163 ns later at each step (7.508 to 8.649 ns) and
+every clock stop moves with them, while the shortest phases stay where the
+clock tree puts them. Each is a low phase. The shortest is now at
+``tx_clk``, 4.524 ns against run 22's 4.551 ns. In run 23 the port's tap
+buffer hangs on free tap 15's branch instead of tap 11's, because the east
+region's spare flops gave that branch the leaf buffer nearest the pin, and
+the way there passes four pairs of pad inverters where run 22's passed
+one. Each pair slows the falling edge by 2 to 5 ps more than the rising one
+at the slow corner.
+
+=========================== ============ ============ ============
+Offset (ns)                 Switch 1     Switch 3     Switch 5
+                            stop (ns)    stop (ns)    stop (ns)
+=========================== ============ ============ ============
+0.000                       30.083       35.291       36.593
+0.489                       30.572       35.780       37.082
+1.141                       31.224       36.432       27.318
+=========================== ============ ============ ============
+
 Not run
 -------
 
-* Offsets 0.326, 0.489, 0.815, 0.978 and 1.141 ns, and the fast corner at
-  any offset but 0.163 ns. The full sweep is to be run on the next layout.
-* ``make switch-sweep`` with its SDF dependency on a complete build folder,
-  and with eight simulations at once.
+* The fast corner at any offset but 0 on run 23, and at any but 0.163 ns
+  on run 22.
 * The duty cycle ranges assume that a phase error at the pad reaches the
   root unchanged. The bench drives ideal edges, and the input buffer's
   response to a slow board edge is in the SDF only as far as the
