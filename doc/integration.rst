@@ -7,7 +7,7 @@ south. This note gives the chip team what it needs to place, power, clock,
 time and test the block. The ports and registers are described in the
 interface description, and the design in the specification.
 
-Figures that come from a layout name its run in the run table. Run 22 is
+Figures that come from a layout name its run in the run table. Run 23 is
 the closing layout.
 
 Outline and pins
@@ -60,20 +60,20 @@ Figure                       Block's part of the net
 ``ANTENNAPARTIALCUTAREA``    every pin: the cut area of the net's vias on each via layer
 ============================ ==================================================================
 
-Each input drives one buffer or multiplexer, and ``osc_a_clk`` also an
-antenna diode. ``apb_penable`` and 26 bits of ``apb_pwdata`` reach no cell,
-so their gate area is 0. Outputs are driven by ``sg13g2_buf_1``,
+Each input drives one buffer or multiplexer, and ``osc_a_clk`` and ``pclk``
+also an antenna diode. ``apb_penable`` and 26 bits of ``apb_pwdata`` reach
+no cell, so their gate area is 0. Outputs are driven by ``sg13g2_buf_1``,
 ``sg13g2_buf_4`` or ``sg13g2_buf_8``.
 
-Metal and cut areas below are summed over the layers. The figures are run 22's.
+Metal and cut areas below are summed over the layers. The figures are run 23's.
 
 =============== ========== =============== =========== ========= ================
 Pin             Gate (um2) Diffusion (um2) Metal (um2) Cut (um2) Layers
 =============== ========== =============== =========== ========= ================
 ``osc_a_clk``   0.3146     2.0154          69.25       0.253     Metal1 to Metal4
-``pclk``        0.2262                     99.14       0.217     Metal1 to Metal4
-``rx_valid``    0.3146                     34.11       0.181     Metal1 to Metal3
-``scan_in[7]``  0.1807                     8.72        0.217     Metal1 to Metal5
+``pclk``        0.2262     2.0154          99.35       0.217     Metal1 to Metal4
+``rx_valid``    0.3146                     34.20       0.181     Metal1 to Metal3
+``scan_in[7]``  0.1807                     9.33        0.144     Metal1 to Metal4
 ``apb_penable`` 0                          0.16                  Metal3
 ``rx_clk``                 2.8272          3.93        0.036     Metal1 to Metal2
 ``tx_clk``                 2.8272          3.79        0.181     Metal1 to Metal4
