@@ -118,27 +118,61 @@ VSS   3% (36 mV at 1.2 V)   0.13%, as VDD                                 22
 Metal density and fill
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The rows are closed with filler cells, but the block has no fill shapes on
-any layer. Fill of Activ, GatPoly, Metal1 to Metal5 and TopMetal1 over the
-block, and every density check, are left to the chip. Without fill the
-block is below the kit's global minimum on every layer but GatPoly, so the
-chip's fill has to reach into it. Over the SRAMs, which take 37% of the
+The rows are closed with decap and fill cells, but the block has no fill
+shapes on any layer. The free sites take ``sg13g2_decap_8`` and
+``sg13g2_decap_4`` ahead of detailed routing, and ``sg13g2_fill_2`` and
+``sg13g2_fill_1`` take what is left. Fill of Activ, GatPoly, Metal1 to
+Metal5 and TopMetal1 over the block, and every density check, are left to
+the chip. The decap cells bring Activ and Metal1 above the kit's global
+minimum, but without fill the block is below it on Metal2 to TopMetal1, so
+the chip's fill has to reach into it. Over the SRAMs, which take 37% of the
 die, only Metal5 and TopMetal1 are free for fill. Densities are over the
 whole die, from ``scripts/layer_density.py`` on the GDS.
 
 =========== ======= =================== ======
 Layer       Density Kit's global limits Run
 =========== ======= =================== ======
-Activ       31.7%   35% to 55%          22
-GatPoly     23.1%   at least 15%        22
-Metal1      27.1%   35% to 60%          22
-Metal2      18.2%   35% to 60%          22
-Metal3      20.7%   35% to 60%          22
-Metal4      19.4%   35% to 60%          22
-Metal5      22.1%   35% to 60%          22
-TopMetal1   11.6%   25% to 70%          22
-TopMetal2   0%      25% to 70%          22
+Activ       36.1%   35% to 55%          23
+GatPoly     24.4%   at least 15%        23
+Metal1      37.9%   35% to 60%          23
+Metal2      18.2%   35% to 60%          23
+Metal3      20.7%   35% to 60%          23
+Metal4      19.5%   35% to 60%          23
+Metal5      22.1%   35% to 60%          23
+TopMetal1   11.6%   25% to 70%          23
+TopMetal2   0%      25% to 70%          23
 =========== ======= =================== ======
+
+Decap
+~~~~~
+
+``scripts/decap_report.tcl`` counts the decap cells on the final database
+and adds up their capacitance between VDD and VSS. The capacitance of each
+cell is an estimate from the kit's typical transistor models at 1.2 V and
+25 C, 35.47 fF for ``sg13g2_decap_8`` and 17.92 fF for ``sg13g2_decap_4``.
+The slow models give about 5% less and the fast ones about 4% more.
+
+The clock tree's 2,102 drivers and clock gates are counted as clock cells,
+and distance is the gap between two cell outlines. A decap cell near
+several clock cells counts once. Of the clock cells, 37 have no decap
+within 10 um, and every one has some within 25 um. Regions are those of the
+specification's floorplan, and the channel is the logic between the SRAMs
+of the three columns.
+
+============================ ======= ================ ===
+Decap                        Cells   Capacitance (pF) Run
+============================ ======= ================ ===
+``sg13g2_decap_8``           99,823  3,540.7          23
+``sg13g2_decap_4``           14,809  265.4            23
+Total                        114,632 3,806.1          23
+Within 10 um of a clock cell 25,394  801.8            23
+Within 25 um of a clock cell 55,292  1,772.6          23
+West region                  54,909  1,818.5          23
+Channel                      28,892  933.4            23
+Middle gap                   5,765   196.9            23
+Second gap                   6,843   239.2            23
+East region                  18,223  618.2            23
+============================ ======= ================ ===
 
 Clocks
 ------
