@@ -211,26 +211,28 @@ their earliest early to their latest late arrival at the port.
 ====== ====== ========== ========== ======================= ================ ================ ======
 Mode   Corner Insertion  Skew       Registers, late         ``rx_clk``       ``tx_clk``       Run
 ====== ====== ========== ========== ======================= ================ ================ ======
-func8  slow   2.429 ns   0.373 ns   2.244 to 2.429 ns       1.851 to 2.301   1.853 to 2.271   22
-func8  typ    1.661 ns   0.239 ns   1.511 to 1.661 ns       1.249 to 1.562   1.282 to 1.581   22
-func8  fast   1.215 ns   0.178 ns   1.092 to 1.215 ns       0.904 to 1.139   0.957 to 1.189   22
-func7  slow   2.377 ns   0.373 ns   2.192 to 2.377 ns       1.799 to 2.249   1.801 to 2.218   22
-func7  typ    1.630 ns   0.239 ns   1.481 to 1.630 ns       1.217 to 1.531   1.251 to 1.550   22
-func7  fast   1.197 ns   0.178 ns   1.073 to 1.197 ns       0.884 to 1.121   0.937 to 1.171   22
+func8  slow   2.405 ns   0.378 ns   2.180 to 2.405 ns       1.798 to 2.230   1.894 to 2.328   23
+func8  typ    1.641 ns   0.263 ns   1.467 to 1.641 ns       1.212 to 1.515   1.286 to 1.588   23
+func8  fast   1.202 ns   0.198 ns   1.056 to 1.202 ns       0.874 to 1.104   0.940 to 1.171   23
+func7  slow   2.353 ns   0.378 ns   2.128 to 2.353 ns       1.746 to 2.178   1.843 to 2.276   23
+func7  typ    1.610 ns   0.263 ns   1.437 to 1.610 ns       1.181 to 1.484   1.255 to 1.558   23
+func7  fast   1.183 ns   0.198 ns   1.038 to 1.183 ns       0.854 to 1.085   0.920 to 1.153   23
 ====== ====== ========== ========== ======================= ================ ================ ======
 
 The specification caps insertion at 2.7 ns and skew at 0.6 ns, both
 exported ports included, at the slow corner.
 
 The register file's ``pclk`` and the scan clock reach their registers as
-follows, from the timer's clock latency report on the same parasitics
-(earliest early to latest late arrival).
+follows, from the timer's clock latency report for the rising edge
+(earliest early to latest late arrival). Each corner reads its own SPEF
+from ``make views``, with the maximum RC at the slow corner and the minimum
+RC at the fast one.
 
 ============ ===== ============== ============== ============== ===
 Clock        Mode  Slow (ns)      Typical (ns)   Fast (ns)      Run
 ============ ===== ============== ============== ============== ===
-``pclk``     func8 1.993 to 2.471 1.273 to 1.571 0.862 to 1.069 22
-``scan_clk`` shift 1.359 to 3.014 0.791 to 1.918 0.480 to 1.309 22
+``pclk``     func8 1.970 to 2.424 1.261 to 1.550 0.857 to 1.058 23
+``scan_clk`` shift 1.366 to 3.199 0.786 to 2.035 0.471 to 1.388 23
 ============ ===== ============== ============== ============== ===
 
 Constraints and port budgets
