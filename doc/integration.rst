@@ -276,12 +276,12 @@ Scan
 ----
 
 Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, and every
-register of every clock domain is on one. A test starts in scan shift
-(``scan_mode`` and ``scan_en`` high, ``scan_clk`` at 25 MHz at most, both
-oscillators low), then drops ``scan_en`` for capture and pulses one domain,
-the core on ``osc_a_clk`` or the register file on ``pclk``, before the next
-shift. Capturing one domain at a time keeps the crossings between them out
-of capture, and func8 timing covers the core's capture.
+register of every clock domain but the spare flops is on one. A test starts
+in scan shift (``scan_mode`` and ``scan_en`` high, ``scan_clk`` at 25 MHz at
+most, both oscillators low), then drops ``scan_en`` for capture and pulses
+one domain, the core on ``osc_a_clk`` or the register file on ``pclk``,
+before the next shift. Capturing one domain at a time keeps the crossings
+between them out of capture, and func8 timing covers the core's capture.
 
 ===== ============== ================ ===============================================
 Chain Registers      Lockup latches   Clock branches, in order from ``scan_in``
@@ -296,7 +296,8 @@ Chain Registers      Lockup latches   Clock branches, in order from ``scan_in``
 7     822            0                core
 ===== ============== ================ ===============================================
 
-Chain lengths and latches are run 22's. Each lockup latch is an
+Chain lengths and latches are run 23's. The spare flops go in after the
+chains are stitched and are on no chain. Each lockup latch is an
 ``sg13g2_dllrq_1`` with its reset tied off, open while the launching
 branch's clock is low, so the next branch captures on its own rising edge
 without a hold race.
