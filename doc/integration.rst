@@ -324,16 +324,16 @@ gap of up to about 40 ns in ``rx_clk`` and ``tx_clk``.
 =============================================== ================================================ ======
 Netlist switch test                             Result                                           Run
 =============================================== ================================================ ======
-Shortest phase on the core clock and its ports  4.527 ns at the root, 4.542 ns at ``rx_clk``     22
-                                                and 4.551 ns at ``tx_clk`` at the slow corner,
-                                                4.548, 4.552 and 4.561 ns at the fast corner,
+Shortest phase on the core clock and its ports  4.527 ns at the root, 4.547 ns at ``rx_clk``     23
+                                                and 4.524 ns at ``tx_clk`` at the slow corner,
+                                                4.548, 4.553 and 4.547 ns at the fast corner,
                                                 each a low phase, limit 4.5 ns
-Framing regained after each switch              within 25,374 cycles at both corners,            22
+Framing regained after each switch              within 25,374 cycles at both corners,            23
                                                 limit 80,000
-Switch in the first cycles after a core reset   passes                                           22
+Switch in the first cycles after a core reset   passes                                           23
 alone
-Switch requested as a symbol start arrives      passes                                           22
-Switch in the first cycles after an APB reset   passes, the write completes with two wait        22
+Switch requested as a symbol start arrives      passes                                           23
+Switch in the first cycles after an APB reset   passes, the write completes with two wait        23
 alone                                           states and ``apb_pslverr`` low
 =============================================== ================================================ ======
 
@@ -346,25 +346,32 @@ forwarded clocks shortened by the same time, so the margin of an
 oscillator's shortest phase above the specification's 4.5 ns limit is all
 that its duty cycle error may take. The allowed range is 50% plus or minus
 that margin over the period. For ``osc_a_clk`` it is
-(4.527 - 4.5) / 9.114583 = 0.296%.
+(4.524 - 4.5) / 9.114583 = 0.263%.
 
 ============= =========== ============================ ====================== ======
 Oscillator    Period (ns) Shortest phase in the test   Duty cycle at the pad  Run
 ============= =========== ============================ ====================== ======
-``osc_a_clk`` 9.114583    4.527 ns, low, root          49.70% to 50.30%       22
-``osc_b_clk`` 10.416667   5.174 ns, low, root          43.53% to 56.47%       22
+``osc_a_clk`` 9.114583    4.524 ns, low, ``tx_clk``    49.74% to 50.26%       23
+``osc_b_clk`` 10.416667   5.171 ns, low, ``tx_clk``    43.56% to 56.44%       23
 ============= =========== ============================ ====================== ======
 
-Both phases are the slow corner's. They were the same at the osc_b offsets
-of 0, 0.163 and 0.652 ns, because they come from the clock tree's rise and
-fall difference and not from the switch. At the
-fast corner they are 4.548 and 5.195 ns. ``make switch-sweep`` prints the
-same figures from its own runs.
+Both phases are the slow corner's. They were the same at all eight osc_b
+offsets of ``make switch-sweep``, 0 to 1.141 ns, because they come from the
+clock tree's rise and fall difference and not from the switch. At the fast
+corner they are 4.547 and 5.194 ns, also low phases at ``tx_clk``, which
+allow 49.48% to 50.52% and 43.34% to 56.66%. ``make switch-sweep`` prints
+the same figures from its own runs.
+
+In run 22 the shortest phases were at the root. In run 23 the ``tx_clk``
+port's tap buffer hangs on free tap 15's branch instead of tap 11's, and
+the way there passes four pairs of pad inverters where run 22's passed one.
+Each pair slows the falling edge by 2 to 5 ps more than the rising one at
+the slow corner, so the low phase at ``tx_clk`` is now the shortest.
 
 The range for ``osc_a_clk`` is much narrower than the 45% to 55% that board
 oscillators commonly specify. The 4.5 ns limit lies only 57 ps below the
 half period at 109.714 MHz, and the tree's rise and fall difference takes
-30 ps of that. The oscillator chosen for ``osc_a_clk``, with its board
+33 ps of that. The oscillator chosen for ``osc_a_clk``, with its board
 path to the pad, must keep its duty cycle within this range.
 
 Spare cells
@@ -456,10 +463,10 @@ as sign-off's own extraction does.
 Open items at hand-off
 ----------------------
 
-These items matter to the chip. The block has no miss in run 22.
+This item matters to the chip. The block has no miss in run 23.
 
 =============================================== ================================================ ======
 Item                                            Figure                                           Run
 =============================================== ================================================ ======
-Duty cycle of ``osc_a_clk`` at its pad          49.70% to 50.30%, from the switch test           22
+Duty cycle of ``osc_a_clk`` at its pad          49.74% to 50.26%, from the switch test           23
 =============================================== ================================================ ======
