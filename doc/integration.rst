@@ -420,10 +420,8 @@ File                                  Contents                                  
 ``haboob_ecr.MODE.sdc``               constraints of one mode, as the timer wrote them no
 ===================================== ================================================ =========
 
-The committed LEF and timing models were written from run 22's routed
-database, before the LEF carried antenna figures and before ``make views``
-removed the forwarded clocks' tables without a path (Open items at
-hand-off).
+The committed LEF and timing models were written from run 23's routed
+database.
 
 Timing models
 ~~~~~~~~~~~~~
