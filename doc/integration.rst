@@ -110,9 +110,9 @@ drop down to the feed points comes on top of it.
 ===== ===================== ============================================= ======
 Rail  Block's share         Measured drop                                 Run
 ===== ===================== ============================================= ======
-VDD   3% (36 mV at 1.2 V)   0.14%, in func8 on 39 mW of workload power,   22
+VDD   3% (36 mV at 1.2 V)   0.14%, in func8 on 40 mW of workload power,   23
                             typical corner
-VSS   3% (36 mV at 1.2 V)   0.13%, as VDD                                 22
+VSS   3% (36 mV at 1.2 V)   0.12%, as VDD                                 23
 ===== ===================== ============================================= ======
 
 Metal density and fill
