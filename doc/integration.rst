@@ -7,7 +7,7 @@ south. This note gives the chip team what it needs to place, power, clock,
 time and test the block. The ports and registers are described in the
 interface description, and the design in the specification.
 
-Figures that come from a layout name its run in the run table. Run 22 is
+Figures that come from a layout name its run in the run table. Run 23 is
 the closing layout.
 
 Outline and pins
@@ -60,20 +60,20 @@ Figure                       Block's part of the net
 ``ANTENNAPARTIALCUTAREA``    every pin: the cut area of the net's vias on each via layer
 ============================ ==================================================================
 
-Each input drives one buffer or multiplexer, and ``osc_a_clk`` also an
-antenna diode. ``apb_penable`` and 26 bits of ``apb_pwdata`` reach no cell,
-so their gate area is 0. Outputs are driven by ``sg13g2_buf_1``,
+Each input drives one buffer or multiplexer, and ``osc_a_clk`` and ``pclk``
+also an antenna diode. ``apb_penable`` and 26 bits of ``apb_pwdata`` reach
+no cell, so their gate area is 0. Outputs are driven by ``sg13g2_buf_1``,
 ``sg13g2_buf_4`` or ``sg13g2_buf_8``.
 
-Metal and cut areas below are summed over the layers. The figures are run 22's.
+Metal and cut areas below are summed over the layers. The figures are run 23's.
 
 =============== ========== =============== =========== ========= ================
 Pin             Gate (um2) Diffusion (um2) Metal (um2) Cut (um2) Layers
 =============== ========== =============== =========== ========= ================
 ``osc_a_clk``   0.3146     2.0154          69.25       0.253     Metal1 to Metal4
-``pclk``        0.2262                     99.14       0.217     Metal1 to Metal4
-``rx_valid``    0.3146                     34.11       0.181     Metal1 to Metal3
-``scan_in[7]``  0.1807                     8.72        0.217     Metal1 to Metal5
+``pclk``        0.2262     2.0154          99.35       0.217     Metal1 to Metal4
+``rx_valid``    0.3146                     34.20       0.181     Metal1 to Metal3
+``scan_in[7]``  0.1807                     9.33        0.144     Metal1 to Metal4
 ``apb_penable`` 0                          0.16                  Metal3
 ``rx_clk``                 2.8272          3.93        0.036     Metal1 to Metal2
 ``tx_clk``                 2.8272          3.79        0.181     Metal1 to Metal4
@@ -110,35 +110,69 @@ drop down to the feed points comes on top of it.
 ===== ===================== ============================================= ======
 Rail  Block's share         Measured drop                                 Run
 ===== ===================== ============================================= ======
-VDD   3% (36 mV at 1.2 V)   0.14%, in func8 on 39 mW of workload power,   22
+VDD   3% (36 mV at 1.2 V)   0.14%, in func8 on 40 mW of workload power,   23
                             typical corner
-VSS   3% (36 mV at 1.2 V)   0.13%, as VDD                                 22
+VSS   3% (36 mV at 1.2 V)   0.12%, as VDD                                 23
 ===== ===================== ============================================= ======
 
 Metal density and fill
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The rows are closed with filler cells, but the block has no fill shapes on
-any layer. Fill of Activ, GatPoly, Metal1 to Metal5 and TopMetal1 over the
-block, and every density check, are left to the chip. Without fill the
-block is below the kit's global minimum on every layer but GatPoly, so the
-chip's fill has to reach into it. Over the SRAMs, which take 37% of the
+The rows are closed with decap and fill cells, but the block has no fill
+shapes on any layer. The free sites take ``sg13g2_decap_8`` and
+``sg13g2_decap_4`` ahead of detailed routing, and ``sg13g2_fill_2`` and
+``sg13g2_fill_1`` take what is left. Fill of Activ, GatPoly, Metal1 to
+Metal5 and TopMetal1 over the block, and every density check, are left to
+the chip. The decap cells bring Activ and Metal1 above the kit's global
+minimum, but without fill the block is below it on Metal2 to TopMetal1, so
+the chip's fill has to reach into it. Over the SRAMs, which take 37% of the
 die, only Metal5 and TopMetal1 are free for fill. Densities are over the
 whole die, from ``scripts/layer_density.py`` on the GDS.
 
 =========== ======= =================== ======
 Layer       Density Kit's global limits Run
 =========== ======= =================== ======
-Activ       31.7%   35% to 55%          22
-GatPoly     23.1%   at least 15%        22
-Metal1      27.1%   35% to 60%          22
-Metal2      18.2%   35% to 60%          22
-Metal3      20.7%   35% to 60%          22
-Metal4      19.4%   35% to 60%          22
-Metal5      22.1%   35% to 60%          22
-TopMetal1   11.6%   25% to 70%          22
-TopMetal2   0%      25% to 70%          22
+Activ       36.1%   35% to 55%          23
+GatPoly     24.4%   at least 15%        23
+Metal1      37.9%   35% to 60%          23
+Metal2      18.2%   35% to 60%          23
+Metal3      20.7%   35% to 60%          23
+Metal4      19.5%   35% to 60%          23
+Metal5      22.1%   35% to 60%          23
+TopMetal1   11.6%   25% to 70%          23
+TopMetal2   0%      25% to 70%          23
 =========== ======= =================== ======
+
+Decap
+~~~~~
+
+``scripts/decap_report.tcl`` counts the decap cells on the final database
+and adds up their capacitance between VDD and VSS. The capacitance of each
+cell is an estimate from the kit's typical transistor models at 1.2 V and
+25 C, 35.47 fF for ``sg13g2_decap_8`` and 17.92 fF for ``sg13g2_decap_4``.
+The slow models give about 5% less and the fast ones about 4% more.
+
+The clock tree's 2,102 drivers and clock gates are counted as clock cells,
+and distance is the gap between two cell outlines. A decap cell near
+several clock cells counts once. Of the clock cells, 37 have no decap
+within 10 um, and every one has some within 25 um. Regions are those of the
+specification's floorplan, and the channel is the logic between the SRAMs
+of the three columns.
+
+============================ ======= ================ ===
+Decap                        Cells   Capacitance (pF) Run
+============================ ======= ================ ===
+``sg13g2_decap_8``           99,823  3,540.7          23
+``sg13g2_decap_4``           14,809  265.4            23
+Total                        114,632 3,806.1          23
+Within 10 um of a clock cell 25,394  801.8            23
+Within 25 um of a clock cell 55,292  1,772.6          23
+West region                  54,909  1,818.5          23
+Channel                      28,892  933.4            23
+Middle gap                   5,765   196.9            23
+Second gap                   6,843   239.2            23
+East region                  18,223  618.2            23
+============================ ======= ================ ===
 
 Clocks
 ------
@@ -177,26 +211,28 @@ their earliest early to their latest late arrival at the port.
 ====== ====== ========== ========== ======================= ================ ================ ======
 Mode   Corner Insertion  Skew       Registers, late         ``rx_clk``       ``tx_clk``       Run
 ====== ====== ========== ========== ======================= ================ ================ ======
-func8  slow   2.429 ns   0.373 ns   2.244 to 2.429 ns       1.851 to 2.301   1.853 to 2.271   22
-func8  typ    1.661 ns   0.239 ns   1.511 to 1.661 ns       1.249 to 1.562   1.282 to 1.581   22
-func8  fast   1.215 ns   0.178 ns   1.092 to 1.215 ns       0.904 to 1.139   0.957 to 1.189   22
-func7  slow   2.377 ns   0.373 ns   2.192 to 2.377 ns       1.799 to 2.249   1.801 to 2.218   22
-func7  typ    1.630 ns   0.239 ns   1.481 to 1.630 ns       1.217 to 1.531   1.251 to 1.550   22
-func7  fast   1.197 ns   0.178 ns   1.073 to 1.197 ns       0.884 to 1.121   0.937 to 1.171   22
+func8  slow   2.405 ns   0.378 ns   2.180 to 2.405 ns       1.798 to 2.230   1.894 to 2.328   23
+func8  typ    1.641 ns   0.263 ns   1.467 to 1.641 ns       1.212 to 1.515   1.286 to 1.588   23
+func8  fast   1.202 ns   0.198 ns   1.056 to 1.202 ns       0.874 to 1.104   0.940 to 1.171   23
+func7  slow   2.353 ns   0.378 ns   2.128 to 2.353 ns       1.746 to 2.178   1.843 to 2.276   23
+func7  typ    1.610 ns   0.263 ns   1.437 to 1.610 ns       1.181 to 1.484   1.255 to 1.558   23
+func7  fast   1.183 ns   0.198 ns   1.038 to 1.183 ns       0.854 to 1.085   0.920 to 1.153   23
 ====== ====== ========== ========== ======================= ================ ================ ======
 
 The specification caps insertion at 2.7 ns and skew at 0.6 ns, both
 exported ports included, at the slow corner.
 
 The register file's ``pclk`` and the scan clock reach their registers as
-follows, from the timer's clock latency report on the same parasitics
-(earliest early to latest late arrival).
+follows, from the timer's clock latency report for the rising edge
+(earliest early to latest late arrival). Each corner reads its own SPEF
+from ``make views``, with the maximum RC at the slow corner and the minimum
+RC at the fast one.
 
 ============ ===== ============== ============== ============== ===
 Clock        Mode  Slow (ns)      Typical (ns)   Fast (ns)      Run
 ============ ===== ============== ============== ============== ===
-``pclk``     func8 1.993 to 2.471 1.273 to 1.571 0.862 to 1.069 22
-``scan_clk`` shift 1.359 to 3.014 0.791 to 1.918 0.480 to 1.309 22
+``pclk``     func8 1.970 to 2.424 1.261 to 1.550 0.857 to 1.058 23
+``scan_clk`` shift 1.366 to 3.199 0.786 to 2.035 0.471 to 1.388 23
 ============ ===== ============== ============== ============== ===
 
 Constraints and port budgets
@@ -240,12 +276,12 @@ Scan
 ----
 
 Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, and every
-register of every clock domain is on one. A test starts in scan shift
-(``scan_mode`` and ``scan_en`` high, ``scan_clk`` at 25 MHz at most, both
-oscillators low), then drops ``scan_en`` for capture and pulses one domain,
-the core on ``osc_a_clk`` or the register file on ``pclk``, before the next
-shift. Capturing one domain at a time keeps the crossings between them out
-of capture, and func8 timing covers the core's capture.
+register of every clock domain but the spare flops is on one. A test starts
+in scan shift (``scan_mode`` and ``scan_en`` high, ``scan_clk`` at 25 MHz at
+most, both oscillators low), then drops ``scan_en`` for capture and pulses
+one domain, the core on ``osc_a_clk`` or the register file on ``pclk``,
+before the next shift. Capturing one domain at a time keeps the crossings
+between them out of capture, and func8 timing covers the core's capture.
 
 ===== ============== ================ ===============================================
 Chain Registers      Lockup latches   Clock branches, in order from ``scan_in``
@@ -260,7 +296,8 @@ Chain Registers      Lockup latches   Clock branches, in order from ``scan_in``
 7     822            0                core
 ===== ============== ================ ===============================================
 
-Chain lengths and latches are run 22's. Each lockup latch is an
+Chain lengths and latches are run 23's. The spare flops go in after the
+chains are stitched and are on no chain. Each lockup latch is an
 ``sg13g2_dllrq_1`` with its reset tied off, open while the launching
 branch's clock is low, so the next branch captures on its own rising edge
 without a hold race.
@@ -287,16 +324,16 @@ gap of up to about 40 ns in ``rx_clk`` and ``tx_clk``.
 =============================================== ================================================ ======
 Netlist switch test                             Result                                           Run
 =============================================== ================================================ ======
-Shortest phase on the core clock and its ports  4.527 ns at the root, 4.542 ns at ``rx_clk``     22
-                                                and 4.551 ns at ``tx_clk`` at the slow corner,
-                                                4.548, 4.552 and 4.561 ns at the fast corner,
+Shortest phase on the core clock and its ports  4.527 ns at the root, 4.547 ns at ``rx_clk``     23
+                                                and 4.524 ns at ``tx_clk`` at the slow corner,
+                                                4.548, 4.553 and 4.547 ns at the fast corner,
                                                 each a low phase, limit 4.5 ns
-Framing regained after each switch              within 25,374 cycles at both corners,            22
+Framing regained after each switch              within 25,374 cycles at both corners,            23
                                                 limit 80,000
-Switch in the first cycles after a core reset   passes                                           22
+Switch in the first cycles after a core reset   passes                                           23
 alone
-Switch requested as a symbol start arrives      passes                                           22
-Switch in the first cycles after an APB reset   passes, the write completes with two wait        22
+Switch requested as a symbol start arrives      passes                                           23
+Switch in the first cycles after an APB reset   passes, the write completes with two wait        23
 alone                                           states and ``apb_pslverr`` low
 =============================================== ================================================ ======
 
@@ -309,25 +346,32 @@ forwarded clocks shortened by the same time, so the margin of an
 oscillator's shortest phase above the specification's 4.5 ns limit is all
 that its duty cycle error may take. The allowed range is 50% plus or minus
 that margin over the period. For ``osc_a_clk`` it is
-(4.527 - 4.5) / 9.114583 = 0.296%.
+(4.524 - 4.5) / 9.114583 = 0.263%.
 
 ============= =========== ============================ ====================== ======
 Oscillator    Period (ns) Shortest phase in the test   Duty cycle at the pad  Run
 ============= =========== ============================ ====================== ======
-``osc_a_clk`` 9.114583    4.527 ns, low, root          49.70% to 50.30%       22
-``osc_b_clk`` 10.416667   5.174 ns, low, root          43.53% to 56.47%       22
+``osc_a_clk`` 9.114583    4.524 ns, low, ``tx_clk``    49.74% to 50.26%       23
+``osc_b_clk`` 10.416667   5.171 ns, low, ``tx_clk``    43.56% to 56.44%       23
 ============= =========== ============================ ====================== ======
 
-Both phases are the slow corner's. They were the same at the osc_b offsets
-of 0, 0.163 and 0.652 ns, because they come from the clock tree's rise and
-fall difference and not from the switch. At the
-fast corner they are 4.548 and 5.195 ns. ``make switch-sweep`` prints the
-same figures from its own runs.
+Both phases are the slow corner's. They were the same at all eight osc_b
+offsets of ``make switch-sweep``, 0 to 1.141 ns, because they come from the
+clock tree's rise and fall difference and not from the switch. At the fast
+corner they are 4.547 and 5.194 ns, also low phases at ``tx_clk``, which
+allow 49.48% to 50.52% and 43.34% to 56.66%. ``make switch-sweep`` prints
+the same figures from its own runs.
+
+In run 22 the shortest phases were at the root. In run 23 the ``tx_clk``
+port's tap buffer hangs on free tap 15's branch instead of tap 11's, and
+the way there passes four pairs of pad inverters where run 22's passed one.
+Each pair slows the falling edge by 2 to 5 ps more than the rising one at
+the slow corner, so the low phase at ``tx_clk`` is now the shortest.
 
 The range for ``osc_a_clk`` is much narrower than the 45% to 55% that board
 oscillators commonly specify. The 4.5 ns limit lies only 57 ps below the
 half period at 109.714 MHz, and the tree's rise and fall difference takes
-30 ps of that. The oscillator chosen for ``osc_a_clk``, with its board
+33 ps of that. The oscillator chosen for ``osc_a_clk``, with its board
 path to the pad, must keep its duty cycle within this range.
 
 Spare cells
@@ -376,10 +420,8 @@ File                                  Contents                                  
 ``haboob_ecr.MODE.sdc``               constraints of one mode, as the timer wrote them no
 ===================================== ================================================ =========
 
-The committed LEF and timing models were written from run 22's routed
-database, before the LEF carried antenna figures and before ``make views``
-removed the forwarded clocks' tables without a path (Open items at
-hand-off).
+The committed LEF and timing models were written from run 23's routed
+database.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -419,10 +461,10 @@ as sign-off's own extraction does.
 Open items at hand-off
 ----------------------
 
-These items matter to the chip. The block has no miss in run 22.
+This item matters to the chip. The block has no miss in run 23.
 
 =============================================== ================================================ ======
 Item                                            Figure                                           Run
 =============================================== ================================================ ======
-Duty cycle of ``osc_a_clk`` at its pad          49.70% to 50.30%, from the switch test           22
+Duty cycle of ``osc_a_clk`` at its pad          49.74% to 50.26%, from the switch test           23
 =============================================== ================================================ ======
