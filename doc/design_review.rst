@@ -37,7 +37,9 @@ Findings
        still finds up to 62 ps between rise and fall at free registers at
        the slow corner, over the 40 ps budget. On run 22 the report passes
        at every corner (34.6 ps at worst, slow corner) and the switch test
-       passes at both corners (shortest phase 4.527 ns).
+       passes at both corners (shortest phase 4.527 ns). On run 23 the
+       report passes at 35.2 ps and the switch test at eight start offsets
+       of ``osc_b`` (shortest phase 4.524 ns).
    * - R2
      - Insertion over the 2.7 ns cap. Four root cells take 1.0 to 1.3 ns at
        the slow corner, the route from port to root adds 0.16 ns and a leaf

@@ -1,11 +1,110 @@
-Haboob-ECR release 1.0
-======================
+Haboob-ECR releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 adds to release 1.0 what a block carries to tape-out: spare
+cells for metal-only changes, decap in the free sites, and antenna figures
+in the abstract. The RTL and the constraints are release 1.0's. It rests on
+run 23, the closing layout, which is signed off in func8, func7 and scan
+shift.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+* A spare cell stage after scan stitching puts 125 clusters of NAND, NOR,
+  inverter, buffer, multiplexer, AND-OR and scan flop cells over the west
+  region, the central channel and the east region, 17,010 um2 in all
+  (specification, Floorplan, Spare cells). Every logic cell has a cluster
+  within 101.4 um.
+* Decap takes every free site where it fits, ahead of the detailed route,
+  3,806 pF in all at the typical corner (an estimate). Release 1.0 left it
+  out because decap placed after routing lands on Metal1 wires (record
+  Decap cells and Metal1 spacing).
+* The clock tree and shift hold stages write their delay chains with one
+  procedure.
+* The LEF's signal pins carry gate, diffusion, partial metal and cut areas
+  for the chip's antenna check, and the LEF pin check fails a pin without
+  them.
+* The timing models keep only the forwarded clocks' arcs that have a path,
+  rise after rise and fall after fall, and each header names the tables
+  removed.
+* The netlist switch test takes the start offset of ``osc_b_clk`` as a
+  parameter, and ``make switch-sweep`` runs it at eight offsets. The
+  integration notes give the duty cycle error that the 4.5 ns limit leaves
+  at each oscillator pad.
+
+Run
+~~~
+
+``make final`` on a clean clone of commit e143465, from an empty build
+folder, built run 23. ``make signoff`` on that clone pulled to commit
+cc2ad51, whose flow stages are e143465's and whose committed views are run
+23's, ended in ``SIGNOFF PASS haboob_ecr: 30 passed``, with the kit's DRC
+deck and its extra rules, and with every script of our own passing beside
+it. Its figures are in ``runs/signoff.csv``. The same flow run from run
+22's scan database gave the same netlist and DEF. ``make switch-sweep``
+passed at all eight offsets (record Switch test at eight oscillator
+offsets).
+
+================================ ====================================================
+Item                             Run 23
+================================ ====================================================
+setup, slow corner               func8 +0.214 ns, func7 +1.105 ns, shift +12.39 ns
+hold, every mode and corner      +0.021 ns at worst (fast corner)
+core clock insertion and skew    2.405 ns and 0.378 ns (func8, slow corner)
+rise minus fall at any sink      35.2 ps at worst (func8, slow corner), limit 40
+netlist switch test              five switches pass at the slow and fast corners and
+                                 at eight osc_b offsets, shortest phase 4.524 ns,
+                                 framing within 25,374 cycles
+static IR drop                   0.14% on VDD, 0.12% on VSS, on 40.3 mW
+DRC with the kit's deck          no violation, with the extra rules
+================================ ====================================================
+
+The record Spare cells and decap, run 23 compares these with run 22 and
+gives the cause of every margin that shrank.
+
+Views
+~~~~~
+
+The views are those of release 1.0, written from run 23. The LEF and the
+six timing models in ``views/`` are run 23's.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* ``osc_a_clk`` must keep its duty cycle within 49.74% to 50.26% at its
+  pad, since the shortest phase of 4.524 ns in the switch test is all the
+  margin above the 4.5 ns limit (integration notes, Oscillator duty
+  cycle). Board oscillators commonly specify 45% to 55%.
+* The decap capacitance rests on the typical device model alone.
+* The spare cells have not yet served a metal-only change.
+* The block has no fill shapes. Activ and Metal1 now meet the kit's global
+  density minimum over the die, the other layers do not. Fill and the
+  density checks are left to the chip.
+* The IR drop was computed with the block fed at the assumed TopMetal2
+  crossings every 201.6 um. A coarser feed needs a new analysis.
+* Power and IR rest on the bench's workload activity at the typical corner.
+* The netlist switch test runs in Icarus without timing checks, with the
+  transmitter muted, and with ideal oscillator edges. Static timing covers
+  the datapath.
+* The equalized MER figure comes from the reference model, not from the
+  netlist.
+* Sign-off's ``rtl`` check settles 312 of its 21,677 compare points,
+  registers of the canceller's tap lines, on 20,000 random cycles rather
+  than by proof.
+* Mutant 28 of the transform's rounding survives the bench. ``make proofs``
+  shows it equivalent.
+
+Release 1.0
+-----------
 
 Release 1.0 hands Haboob-ECR to chip integration. It rests on run 22, the
 closing layout, which is signed off in func8, func7 and scan shift.
 
 Run
----
+~~~
 
 Run 22 was built by ``make final`` on the flow of commit 35bb00e. ``make
 signoff`` on commit 82e7e01, whose flow stages are those of 35bb00e, reused
@@ -33,7 +132,7 @@ DRC with the kit's deck          no violation, with the extra rules
 ================================ ====================================================
 
 Contents
---------
+~~~~~~~~
 
 ``make views`` builds every view from the final database into
 ``build/views``. The LEF and the timing models are committed in ``views/``
@@ -59,7 +158,7 @@ procedure with its measured result. The interface description specifies
 the ports, registers and resets, and the specification the design.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The timing models' arcs of ``rx_clk`` and ``tx_clk`` from one
   oscillator edge to the other output edge have no path in the block, and

@@ -576,8 +576,9 @@ simulation time                     1,722 s                   1,705 s
 
 Icarus runs no timing checks, and the transmitter stays muted through the
 test, so a setup or hold race in the datapath would not show here. Static
-timing covers those. Only one relative phase of the two oscillators is run,
-each reset is placed at one point of a symbol, and switch 4 may meet its
+timing covers those. ``make signoff`` runs one relative phase of the two
+oscillators and ``make switch-sweep`` eight. Each reset is placed at one
+point of a symbol, and switch 4 may meet its
 start one cycle off, depending on the phase of ``pclk``.
 
 Mutants

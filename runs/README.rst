@@ -35,6 +35,7 @@ Run Taps     Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area 
 20  12       sign-off [#]_    +0.009    0.000     +0.054    0        0     2,518,526 (60%)   :doc:`closure`
 21  12       sign-off [#]_    +0.399    0.000     +0.049    0        0     2,515,928 (60%)   :doc:`clock_duty`
 22  12       sign-off [#]_    +0.234    0.000     +0.031    0        0     2,534,335 (60%)   :doc:`clock_duty`
+23  12       sign-off [#]_    +0.214    0.000     +0.021    0        0     2,546,042 (60%)   :doc:`spare_cells`
 === ======== ================ ========= ========= ========= ======== ===== ================= ========================
 
 .. [#] Stopped after the timing report on two unconstrained endpoints, the
@@ -78,11 +79,16 @@ Run Taps     Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area 
 .. [#] The clock tree stage and those after it on the flow of commit
    35bb00e, from run 21's scan database, and ``make signoff`` with
    ``--record`` on commit 82e7e01, the closing run. Hold as for run 19.
+.. [#] ``make final`` on the flow of commit c3ae42d, with spare cells and
+   decap, both from run 22's scan database and from an empty build folder
+   (same netlist and DEF), and ``make signoff`` with ``--record`` on the
+   clean build at commit cc2ad51, the closing run of release 1.1. Hold as
+   for run 19.
 
-``signoff.csv`` holds run 22's main figures, written by ``signoff run
+``signoff.csv`` holds run 23's main figures, written by ``signoff run
 signoff/haboob_ecr.toml --record``. Runs 12 to 14 ran the clock tree stage and later ones from run 11's scan
 database, with timing on placement parasitics, except for runs 12 and 13,
-whose figures are from global route. Run 22 is the current routed layout.
+whose figures are from global route. Run 23 is the current routed layout.
 Run 7 was the first routed. Run 5's core, 4,116.0 x
 1,024.38 um, is now the frozen outline. Run 5's long paths, all RTL paths
 of one cycle, were:
@@ -95,7 +101,10 @@ Module                        From                   To                         
 ``ecr_equalizer`` multiplier  ``imaginary_saved``    ``delayed_result``             -0.006
 ============================= ====================== ============================== ==========
 
-:doc:`decap` traces the Metal1 spacing fault of decap cells on a copy of
+:doc:`hand_off_views` puts antenna figures on the LEF pins and takes the
+model writer's forwarded clock tables without a path out of the timing
+models. :doc:`switch_sweep` runs the netlist switch test at eight start offsets of
+the two oscillators on runs 22 and 23. :doc:`decap` traces the Metal1 spacing fault of decap cells on a copy of
 run 22's final database and gives each decap cell's capacitance.
 
 The power grid was first designed on a development netlist before the units

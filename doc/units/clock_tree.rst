@@ -105,6 +105,12 @@ with ``sg13g2_inv_2`` pads and tap buffers on the free taps' nets, spread
 its sinks over 80 ps and missed the budget by 1.7 ps (record Clock rise
 and fall, runs 21 and 22).
 
+Run 23 hangs 125 spare flops on the free taps beside the 492 free
+registers. Its sinks spread from -31.2 to +35.2 ps in func8 and -33.2 to
++33.2 ps in func7 at the slow corner, with the root unchanged. The most
+negative is now ``tx_clk``, whose tap buffer hangs on a branch with four
+pad pairs (record Spare cells and decap, run 23).
+
 Timing repair after the tree
 ----------------------------
 
