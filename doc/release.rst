@@ -47,6 +47,11 @@ it. Its figures are in ``runs/signoff.csv``. The same flow run from run
 22's scan database gave the same netlist and DEF. ``make switch-sweep``
 passed at all eight offsets (record Switch test at eight oscillator
 offsets).
+``signoff run signoff/haboob_ecr.toml --release`` on commit 1885c4a, which
+holds those figures and an empty pending list, ended in ``SIGNOFF PASS
+haboob_ecr: 31 passed``. Its record check found the same figures as the
+record. At a release the kit's extra DRC rules are left out, and they
+passed in the ``make signoff`` run.
 
 ================================ ====================================================
 Item                             Run 23

@@ -20,8 +20,10 @@ reports at every corner, the four-state start-up, the proofs, the shift
 gate check, the floorplan check, the spare cell report, the scan shift
 simulation of the final netlist and the five-switch netlist test at the
 slow and fast corners. The switch test also passes at eight start offsets
-of the two oscillators (`make switch-sweep`). Release 1.1 rests on run 23
-(`doc/release.rst`). Release 1.0, on run 22, is tagged `release-1.0`.
+of the two oscillators (`make switch-sweep`). Release 1.1 rests on run 23:
+`signoff run signoff/haboob_ecr.toml --release` on commit 1885c4a ended in
+`SIGNOFF PASS haboob_ecr: 31 passed`, its record check included, with
+nothing pending (`doc/release.rst`). Release 1.0, on run 22, is tagged `release-1.0`.
 
 ![Routed layout, run 23](runs/layout.png)
 
@@ -134,7 +136,7 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the `signoff` command. `signoff`
 is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 The test command is `.ci/run`, which installs what is missing and runs
-`make ci`. On a clean clone of commit d889128 with an empty `HOME` it
+`make ci`. On a clean clone of commit 1885c4a with an empty `HOME` it
 passed in about 9 minutes (bench 18 of 18, coverage, mutants, four-state
 start-up, proofs, shift gate check, placement at +0.432 ns in func8, the
 early sign-off run and the floorplan check).
