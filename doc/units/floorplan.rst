@@ -222,7 +222,7 @@ Tie low               ``sg13g2_tielo``        2     14.52
 Cluster                                       9     136.08
 ===================== ======================= ===== ===========
 
-The 125 clusters take 17,010 um2, 1.8% of run 22's 950,659 um2 of cells. A
+The 125 clusters take 17,010 um2, 1.8% of run 23's 962,365 um2 of cells. A
 second flop in each cluster would take the total to 2.6%, against the 1 to 2%
 planned for spares.
 
