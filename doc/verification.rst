@@ -732,11 +732,23 @@ phases and framing at a clock  ``make switch-test``               handshake cut 
 switch on the routed netlist                                      ``tests/switch/cut_handshake.py``, switch 1
 every offset of the sweep      ``make switch-sweep``              a 150 s time limit, and logs without
                                                                   one framing line or one duty figure
+spares tied, clocked, reset    ``scripts/spare_report.tcl`` in    a copy with one NAND input cut and one
+and kept from repair           ``make signoff``                   flop clocked from the reset net, and run
+                                                                  22's database, which has no spares
+every logic cell within        ``flow/spares.tcl``, spare stage   a trial placement measured at the flop
+105 um of a spare cluster                                         instead of the cluster centre, 119.0 um
+decap present and counted      ``scripts/decap_report.tcl`` in    run 22's database, which has no decap
+                               ``make signoff``
+antenna figures on every       ``scripts/check_lef_pins.py``,     a copy of the LEF without ``rx_valid``'s
+signal pin of the LEF          ``make views``                     antenna lines
 ============================== ================================== ===========================================
 
 Weaknesses
 ----------
 
+* The spare cell report traces each spare flop's clock and reset pins up
+  through buffers, inverters and clock gates to the core clock's root and
+  ``core_reset_n``. No metal-only change has yet been routed with a spare.
 * The reset of ``core_reset`` is placed by the equalizer's timing as
   measured on the RTL, 19,808 cycles from the edge of a symbol's last useful
   sample to the first weight read, with one read every fourth cycle. A
