@@ -272,12 +272,130 @@ signoff:
 	cat $(BUILD)/switch/make.log; \
 	exit $$status
 
+# Release 1.2: STATUS.SHORT_SYMBOL as a metal-only change on run 23
+# The frozen RTL and bench stay as they are. Their copies under
+# build/short_symbol get the patches of eco/short_symbol, and the change
+# itself is made on run 23's final database by the stages below.
+SHORT := $(BUILD)/short_symbol
+SHORT_PATCHES := eco/short_symbol/rtl.patch eco/short_symbol/tb.patch
+SHORT_NETLIST := $(SHORT)/synth/$(TOP).v
+SHORT_CONNECT_DB := $(SHORT)/connect/$(TOP).odb
+SHORT_ROUTE_DB := $(SHORT)/route/$(TOP).odb
+SHORT_FINAL_DIR := $(SHORT)/final
+SHORT_FINAL_DB := $(SHORT_FINAL_DIR)/$(TOP).odb
+SHORT_GDS := $(SHORT_FINAL_DIR)/$(TOP).gds
+SHORT_VIEW_DIR := $(SHORT)/views
+SHORT_MODELS := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(SHORT_VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
+SHORT_SDF := $(foreach corner,slow fast,$(SHORT)/switch/$(TOP)_$(corner).sdf)
+
+.PHONY: short-symbol short-symbol-sources short-symbol-views short-symbol-views-update short-symbol-clocks short-symbol-switch-test signoff-short-symbol
+short-symbol: $(SHORT_FINAL_DB) $(SHORT_GDS)
+short-symbol-views: $(SHORT_VIEW_DIR)/$(TOP).lef $(SHORT_MODELS)
+
+# A copied file is rewritten only when its content changes.
+short-symbol-sources:
+	@rm -rf $(SHORT)/patched
+	@mkdir -p $(SHORT)/patched $(SHORT)/rtl $(SHORT)/tb
+	@cp -r rtl tb $(SHORT)/patched/
+	@for patch in $(SHORT_PATCHES); do patch -s -p1 -d $(SHORT)/patched < $$patch || exit 1; done
+	@for file in $(SHORT)/patched/rtl/* $(SHORT)/patched/tb/*; do \
+		target=$(SHORT)/$${file#$(SHORT)/patched/}; \
+		cmp -s $$file $$target || cp $$file $$target; \
+	done
+
+$(HASHES)/short_synth: short-symbol-sources FORCE
+	$(call hash,cd $(SHORT)/rtl && sha256sum *.sv; cd $(CURDIR) && sha256sum flow/synth.tcl; $(call settings,Synthesis); yosys -V; echo "NUM_TAPS=$(NUM_TAPS)")
+
+$(HASHES)/short_connect: $(FINAL_DB) FORCE
+	$(call hash,sha256sum $(FINAL_DB) eco/short_symbol/connect.tcl; openroad -version)
+
+$(HASHES)/short_route: $(SHORT_CONNECT_DB) FORCE
+	$(call hash,sha256sum $(SHORT_CONNECT_DB) eco/short_symbol/route.py eco/short_symbol/splice.py; openroad -version)
+
+$(HASHES)/short_final: $(SHORT_ROUTE_DB) FORCE
+	$(call hash,sha256sum $(SHORT_ROUTE_DB) flow/finish.tcl scripts/stream_gds.py; openroad -version)
+
+# Resynthesis of the patched RTL with the frozen script, for equivalence
+$(SHORT_NETLIST): $(HASHES)/short_synth
+	$(call run,short_synth,RTL_DIR=$(SHORT)/rtl OUT_DIR=$(@D) NUM_TAPS=$(NUM_TAPS) $(YOSYS) -c flow/synth.tcl)
+
+$(SHORT_CONNECT_DB): $(HASHES)/short_connect
+	$(call run,short_connect,INPUT_DB=$(FINAL_DB) OUT_DIR=$(@D) $(OPENROAD) eco/short_symbol/connect.tcl)
+	@grep "^eco:" $(LOGS)/short_connect.log
+
+# The changed nets are routed in a scratch database whose other nets are
+# held as special wiring, and their wires are then copied into the connected
+# database.
+$(SHORT_ROUTE_DB): $(HASHES)/short_route
+	$(call run,short_route,CONNECT_DIR=$(SHORT)/connect OUT_DIR=$(SHORT)/scratch openroad -threads 8 -no_splash -exit -python eco/short_symbol/route.py)
+	$(call run,short_splice,CONNECT_DIR=$(SHORT)/connect SCRATCH_DIR=$(SHORT)/scratch OUT_DIR=$(@D) openroad -threads 8 -no_splash -exit -python eco/short_symbol/splice.py)
+	@grep "^eco:" $(LOGS)/short_route.log $(LOGS)/short_splice.log
+
+$(SHORT_FINAL_DB): $(HASHES)/short_final
+	$(call run,short_finish,ROUTE_DB=$(SHORT_ROUTE_DB) OUT_DIR=$(@D) $(OPENROAD) flow/finish.tcl)
+
+$(SHORT_GDS): $(SHORT_FINAL_DB)
+	$(call run,short_gds,klayout -zz -r scripts/stream_gds.py -rd def_file=$(SHORT_FINAL_DIR)/$(TOP).def -rd out=$@ \
+		-rd lefs="$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef" \
+		-rd gds="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds")
+
+# Hand-off views of release 1.2, built as those of release 1.1
+$(SHORT_VIEW_DIR)/$(TOP).lef: $(SHORT_FINAL_DB) flow/abstract.tcl scripts/pin_antenna.py scripts/check_lef_pins.py doc/integration.rst
+	$(call run,short_lef,FINAL_DB=$(SHORT_FINAL_DB) LEF=$@ $(OPENROAD) flow/abstract.tcl)
+	$(PYTHON) scripts/check_lef_pins.py $@ doc/integration.rst
+
+$(SHORT_VIEW_DIR)/$(TOP)_%.spef: $(SHORT_FINAL_DB) flow/views.tcl
+	$(call run,short_spef_$*,FINAL_DIR=$(SHORT_FINAL_DIR) VIEW_DIR=$(SHORT_VIEW_DIR) VIEW=spef CORNER=$* $(OPENROAD) flow/views.tcl)
+
+define short_timing_model
+$(SHORT_VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(SHORT_FINAL_DB) $(SHORT_VIEW_DIR)/$(TOP)_$(2).spef flow/views.tcl constraints/$(1).sdc constraints/functional.sdc
+	$$(call run,short_lib_$(1)_$(2),FINAL_DIR=$(SHORT_FINAL_DIR) VIEW_DIR=$(SHORT_VIEW_DIR) VIEW=lib MODE=$(1) CORNER=$(2) $$(OPENROAD_MODEL) flow/views.tcl)
+endef
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(eval $(call short_timing_model,$(mode),$(corner)))))
+
+short-symbol-views-update: $(SHORT_VIEW_DIR)/$(TOP).lef $(SHORT_MODELS)
+	@mkdir -p views/short_symbol
+	cp $^ views/short_symbol/
+
+short-symbol-clocks: $(SHORT_FINAL_DB)
+	$(call clock_reports,$(SHORT_FINAL_DB),$(SHORT_FINAL_DIR)/clocks,$(SHORT_FINAL_DIR)/$(TOP).spef)
+
+$(SHORT)/switch/$(TOP)_%.sdf: $(SHORT_FINAL_DB)
+	$(call run,short_sdf_$*,FINAL_DIR=$(SHORT_FINAL_DIR) CORNER=$* SDF=$@ $(OPENROAD) scripts/write_sdf.tcl)
+
+short-symbol-switch-test: $(SHORT_SDF)
+	@BUILD=$(SHORT) tests/switch/run slow > $(SHORT)/switch/slow.log 2>&1 & slow=$$!; \
+	BUILD=$(SHORT) tests/switch/run fast > $(SHORT)/switch/fast.log 2>&1 & fast=$$!; \
+	status=0; \
+	wait $$slow || status=1; \
+	wait $$fast || status=1; \
+	cat $(SHORT)/switch/slow.log $(SHORT)/switch/fast.log; \
+	exit $$status
+
+# Sign-off of release 1.2, after release 1.1's own
+# The scan simulation runs the frozen chains through the changed netlist.
+signoff-short-symbol:
+	@status=0; \
+	$(MAKE) short-symbol short-symbol-views $(SHORT_NETLIST) || exit 1; \
+	mkdir -p $(SHORT)/switch; \
+	$(MAKE) short-symbol-switch-test > $(SHORT)/switch/make.log 2>&1 & switch=$$!; \
+	$(MAKE) short-symbol-clocks || status=1; \
+	INPUT_DB=$(SHORT_FINAL_DB) $(OPENROAD) scripts/spare_report.tcl > $(SHORT_FINAL_DIR)/spares.rpt 2>&1 || true; \
+	tail -12 $(SHORT_FINAL_DIR)/spares.rpt; \
+	BUILD=$(SHORT) tests/scan/run $(SHORT_FINAL_DIR)/$(TOP).v $(BUILD)/scan/chains.txt || status=1; \
+	signoff run signoff/$(TOP)_short_symbol.toml -j $(SIGNOFF_CORES) --out $(SHORT)/signoff || status=1; \
+	wait $$switch || status=1; \
+	cat $(SHORT)/switch/make.log; \
+	exit $$status
+
 # Continuous integration
 # Every step runs even when an earlier one fails, so that one landing shows
 # all that is wrong. The target fails if any step failed.
 ci:
 	@status=0; \
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci || status=1; \
+	$(MAKE) short-symbol-sources || status=1; \
+	signoff run signoff/$(TOP)_short_symbol.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-short-symbol || status=1; \
 	tests/fourstate/run || status=1; \
 	tests/proofs/run || status=1; \
 	tests/shift_gates/run || status=1; \
