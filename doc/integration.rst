@@ -302,6 +302,43 @@ chains are stitched and are on no chain. Each lockup latch is an
 branch's clock is low, so the next branch captures on its own rising edge
 without a hold race.
 
+SHORT_SYMBOL flag
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 keeps the SHORT_SYMBOL flag in the spare flop
+``spare_west_02_flop``, which is on no chain, so the chains can neither
+load the flag nor unload it. With single-capture scan patterns, the
+stuck-at faults on the flag's next-state logic and on the flop itself are
+therefore not detected. The flop is clocked in shift like every register on
+the core tree, from logic that the chains feed, so outside a core reset its
+value at capture is unknown to ATPG. The read multiplexer's paths into
+``access_read_data[8]`` are tested with the flag at its reset value 0,
+since ``core_rst_n`` low resets it in test as well, where the reset
+synchronizer is bypassed. Of that multiplexer, only a stuck-at-0 on its flag
+input needs the flag at 1 and goes undetected.
+
+We counted the signal pins of each cell from the kit's cell library, inputs
+and output with the supplies left out, at two stuck-at faults a pin and
+without collapsing equivalent faults:
+
+============================ ====================== ==== ======
+Cell                         Kit cell               Pins Faults
+============================ ====================== ==== ======
+``spare_west_30_inverter``   ``sg13g2_inv_1``       2    4
+``spare_west_30_mux2``       ``sg13g2_mux2_1``      4    8
+``spare_west_30_and_or``     ``sg13g2_a21o_1``      4    8
+``spare_west_02_nor2``       ``sg13g2_nor2_1``      3    6
+``spare_west_02_nand2``      ``sg13g2_nand2_1``     3    6
+``spare_west_02_and_or``     ``sg13g2_a21o_1``      4    8
+``spare_west_02_flop``       ``sg13g2_sdfrbpq_1``   6    12
+Total                                               26   52
+============================ ====================== ==== ======
+
+These 52 faults, and the one on the multiplexer's flag input, are a small
+share of the block's faults. The flag and its logic can be tested
+functionally over APB instead. A symbol made short at the rx port, followed
+by two STATUS reads, must give SHORT_SYMBOL as 1 and then 0.
+
 Bandwidth switch
 ----------------
 
@@ -400,6 +437,22 @@ Tie low               ``sg13g2_tielo``        114    108     28     250
 
 The channel counts include the gaps between the SRAM columns. The spare
 flops are on no scan chain.
+
+Release 1.2 builds its SHORT_SYMBOL flag from spares of two west clusters.
+The flop ``spare_west_02_flop`` holds the flag. It keeps its clock from the
+core clock root and its reset from the synchronized core reset, like every
+spare flop, and it stays on no scan chain.
+
+=================== ======================================= ==================================================
+Cluster             Cells used                              Function
+=================== ======================================= ==================================================
+``spare_west_30``   inverter, multiplexer, AND-OR           ``symbol_short``, next to the framer
+``spare_west_02``   NOR, NAND, AND-OR, flop, multiplexer    the flag and its bit of the core's read word, next
+                                                            to the register handshake
+=================== ======================================= ==================================================
+
+The NAND, NOR, buffer and flop of ``spare_west_30``, the inverter and buffer
+of ``spare_west_02`` and the other 123 clusters stay free.
 
 Hand-off views
 --------------

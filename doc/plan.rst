@@ -270,7 +270,8 @@ time sample *t* to half *t* div 1024 of word *t* mod 1024 of the buffer. When
 the next ``rx_sym_start`` comes before the last useful sample (a symbol one
 sample short), the framer still finishes its 2,048 samples, taking them from
 the next symbol's guard, while that symbol's guard is counted from its own
-start. While ``framer_hold`` is high the framer writes nothing and waits for
+start. A symbol that is still being written when the next symbol's useful
+part begins is stored as it stands. While ``framer_hold`` is high the framer writes nothing and waits for
 the next ``rx_sym_start``. It reports ``symbol_start`` with the guard and
 ``symbol_stored`` with the buffer filled.
 
@@ -306,6 +307,47 @@ Registers and resets
 
 The register map, the APB timing and what each reset does alone are in the
 Haboob-ECR interface description, sections Registers and Resets.
+
+Release 1.2 change
+------------------
+
+Release 1.2 adds SHORT_SYMBOL at bit 8 of STATUS. It is set when the framer
+stores a symbol short, because the next symbol's useful part began before
+all 2,048 useful samples had arrived, and a STATUS read that the core serves
+clears it. In release 1.1 such a symbol showed only as a damaged symbol
+downstream, and the system controller could not see that the front end had
+started a symbol early. The field's behaviour, and its outcome where it
+meets a read, a reset or a switch, are in the Haboob-ECR interface
+description, section Registers.
+
+The field is a metal-only change, so its read path has to use registers that
+run 23's netlist already holds. Bit 8 has them in both domains. The core's
+read word register ``access_read_data[8]`` carries STEP's low bit for a
+CANCELLER read, and the ``pclk`` read register ``apb_prdata[8]`` carries
+BUSY for BANDWIDTH and already passes the core's bit 8 for a core read.
+STATUS bits 6, 7 and 13 to 15 lack them. Synthesis removed
+``access_read_data`` bits 6, 7, 13, 14 and 15 as constant zero, and
+``apb_prdata`` bits 6, 7, 13 and 15 have no register at all, so serving any
+of them would need a new flop in the read path. No spare flop runs on
+``pclk``, since every spare flop is clocked from the core clock's root, so
+no ``pclk`` register could be added. Bit 8 needs only one core flop for the
+flag and a change to the core's read word multiplexer. Bits 9 to 12 carry
+the rest of STEP and would serve as well, and the field takes the lowest of
+these bits.
+
+In the RTL, ``ecr_rx_framer`` gains the output ``symbol_short``, which is
+``symbol_stored`` while ``stored_buffer`` differs from ``fill_buffer``. A
+short symbol is stored with the first write of the next symbol, which goes
+to the other buffer, so the two differ only then. ``ecr_config_sync`` keeps
+the flag in ``short_symbol``, which ``symbol_short`` sets, a served STATUS
+read (``serve & access_status & ~access_write``) otherwise clears and the
+core reset resets, and places it at bit 8 of the STATUS word.
+
+The change is made with spare cells on release 1.1's layout. The frozen RTL
+and flow stay at release 1.1, so that they still rebuild run 23, and the RTL
+change is a patch applied to a copy of that RTL. The spare cells used are
+listed in the Haboob-ECR integration notes, section Spare cells, and the
+layout detail is in the change's run record.
 
 .. include:: units/canceller.rst
 
