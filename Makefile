@@ -321,7 +321,7 @@ $(SHORT_NETLIST): $(HASHES)/short_synth
 
 $(SHORT_CONNECT_DB): $(HASHES)/short_connect
 	$(call run,short_connect,INPUT_DB=$(FINAL_DB) OUT_DIR=$(@D) $(OPENROAD) eco/short_symbol/connect.tcl)
-	@grep "^eco:" $(LOGS)/short_connect.log
+	@grep -E "^eco: .*(chosen|nets changed)" $(LOGS)/short_connect.log
 
 # The changed nets are routed in a scratch database whose other nets are
 # held as special wiring, and their wires are then copied into the connected
@@ -329,7 +329,7 @@ $(SHORT_CONNECT_DB): $(HASHES)/short_connect
 $(SHORT_ROUTE_DB): $(HASHES)/short_route
 	$(call run,short_route,CONNECT_DIR=$(SHORT)/connect OUT_DIR=$(SHORT)/scratch openroad -threads 8 -no_splash -exit -python eco/short_symbol/route.py)
 	$(call run,short_splice,CONNECT_DIR=$(SHORT)/connect SCRATCH_DIR=$(SHORT)/scratch OUT_DIR=$(@D) openroad -threads 8 -no_splash -exit -python eco/short_symbol/splice.py)
-	@grep "^eco:" $(LOGS)/short_route.log $(LOGS)/short_splice.log
+	@grep -hE "^eco: .*(held|to route|nets copied)|DRT-0199" $(LOGS)/short_route.log $(LOGS)/short_splice.log | tail -4
 
 $(SHORT_FINAL_DB): $(HASHES)/short_final
 	$(call run,short_finish,ROUTE_DB=$(SHORT_ROUTE_DB) OUT_DIR=$(@D) $(OPENROAD) flow/finish.tcl)
