@@ -248,16 +248,20 @@ switch-sweep: $(SWITCH_SDF)
 	@BUILD=$(BUILD) $(PYTHON) tests/switch/sweep --jobs $(SWEEP_JOBS) $(if $(SWEEP_OFFSETS),--offsets $(SWEEP_OFFSETS)) \
 		| tee $(BUILD)/switch/sweep.log
 
-# Sign-off on the routed design, after every view and clock report
-# The switch test's two simulations run beside the sign-off run, which
-# takes the other cores. Its figures go to runs/signoff.csv.
-SIGNOFF_CORES ?= 12
+# Sign-off of release 1.1 (run 23) and release 1.2 (its metal-only change)
+# Every view, clock report and own script runs first, then both sign-off
+# runs at once, with the four switch simulations beside them. Run 23's
+# figures in runs/signoff.csv stay those of its own recorded run, since its
+# layout is frozen, and only release 1.2's run records.
+SIGNOFF_CORES ?= 6
 signoff:
 	@status=0; \
-	$(MAKE) final views || exit 1; \
-	mkdir -p $(BUILD)/switch; \
+	$(MAKE) final views short-symbol short-symbol-views $(SHORT_NETLIST) || exit 1; \
+	mkdir -p $(BUILD)/switch $(SHORT)/switch; \
 	$(MAKE) switch-test > $(BUILD)/switch/make.log 2>&1 & switch=$$!; \
+	$(MAKE) short-symbol-switch-test > $(SHORT)/switch/make.log 2>&1 & short_switch=$$!; \
 	$(MAKE) clocks-route || status=1; \
+	$(MAKE) short-symbol-clocks || status=1; \
 	tests/fourstate/run || status=1; \
 	tests/proofs/run || status=1; \
 	tests/shift_gates/run || status=1; \
@@ -267,9 +271,14 @@ signoff:
 	INPUT_DB=$(FINAL_DB) $(OPENROAD) scripts/decap_report.tcl > $(FINAL_DIR)/decap.rpt 2>&1 || status=1; \
 	grep -A30 "^cell " $(FINAL_DIR)/decap.rpt || tail -5 $(FINAL_DIR)/decap.rpt; \
 	tests/scan/run $(FINAL_DIR)/$(TOP).v $(BUILD)/scan/chains.txt || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff || status=1; \
+	tests/scan/run $(SHORT_FINAL_DIR)/$(TOP).v $(BUILD)/scan/chains.txt || status=1; \
+	signoff run signoff/$(TOP)_short_symbol.toml -j $(SIGNOFF_CORES) --record --out $(SHORT)/signoff > $(SHORT)/signoff.log 2>&1 & short_signoff=$$!; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff || status=1; \
+	wait $$short_signoff || status=1; \
+	cat $(SHORT)/signoff.log; \
 	wait $$switch || status=1; \
-	cat $(BUILD)/switch/make.log; \
+	wait $$short_switch || status=1; \
+	cat $(BUILD)/switch/make.log $(SHORT)/switch/make.log; \
 	exit $$status
 
 # Release 1.2: STATUS.SHORT_SYMBOL as a metal-only change on run 23
@@ -288,7 +297,7 @@ SHORT_VIEW_DIR := $(SHORT)/views
 SHORT_MODELS := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(SHORT_VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
 SHORT_SDF := $(foreach corner,slow fast,$(SHORT)/switch/$(TOP)_$(corner).sdf)
 
-.PHONY: short-symbol short-symbol-sources short-symbol-views short-symbol-views-update short-symbol-clocks short-symbol-switch-test signoff-short-symbol
+.PHONY: short-symbol short-symbol-sources short-symbol-views short-symbol-views-update short-symbol-clocks short-symbol-switch-test
 short-symbol: $(SHORT_FINAL_DB) $(SHORT_GDS)
 short-symbol-views: $(SHORT_VIEW_DIR)/$(TOP).lef $(SHORT_MODELS)
 
@@ -372,21 +381,6 @@ short-symbol-switch-test: $(SHORT_SDF)
 	cat $(SHORT)/switch/slow.log $(SHORT)/switch/fast.log; \
 	exit $$status
 
-# Sign-off of release 1.2, after release 1.1's own
-# The scan simulation runs the frozen chains through the changed netlist.
-signoff-short-symbol:
-	@status=0; \
-	$(MAKE) short-symbol short-symbol-views $(SHORT_NETLIST) || exit 1; \
-	mkdir -p $(SHORT)/switch; \
-	$(MAKE) short-symbol-switch-test > $(SHORT)/switch/make.log 2>&1 & switch=$$!; \
-	$(MAKE) short-symbol-clocks || status=1; \
-	INPUT_DB=$(SHORT_FINAL_DB) $(OPENROAD) scripts/spare_report.tcl > $(SHORT_FINAL_DIR)/spares.rpt 2>&1 || true; \
-	tail -12 $(SHORT_FINAL_DIR)/spares.rpt; \
-	BUILD=$(SHORT) tests/scan/run $(SHORT_FINAL_DIR)/$(TOP).v $(BUILD)/scan/chains.txt || status=1; \
-	signoff run signoff/$(TOP)_short_symbol.toml -j $(SIGNOFF_CORES) --out $(SHORT)/signoff || status=1; \
-	wait $$switch || status=1; \
-	cat $(SHORT)/switch/make.log; \
-	exit $$status
 
 # Continuous integration
 # Every step runs even when an earlier one fails, so that one landing shows
