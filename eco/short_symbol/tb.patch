@@ -1,6 +1,13 @@
 --- a/tb/haboob_ecr_tb.sv
 +++ b/tb/haboob_ecr_tb.sv
-@@ -47,6 +47,13 @@
+@@ -42,11 +42,20 @@
+   localparam logic [31:0] CANCELLER_OTHER = 32'h0000_0A00;
+   localparam logic [31:0] CANCELLER_FIELDS = 32'h0000_1F01;
+   localparam int BUSY_BIT = 8;
++  localparam int CORE_ACCESS_WAITS_MIN = 4;
++  localparam int CORE_ACCESS_WAITS_MAX = 5;
+ 
+   localparam logic [31:0] PILOT_LOCK = 32'h1;
    localparam logic [31:0] HISTORY_COMPLETE = 32'h2;
    localparam logic [31:0] TX_ACTIVE = 32'h4;
    localparam logic [31:0] RX_FRAMED = 32'h8;
@@ -14,7 +21,7 @@
  
    // Ports
    logic        osc_a_clk;
-@@ -121,6 +128,8 @@
+@@ -121,6 +130,8 @@
    bit    osc_a_hold = 1'b0;
    bit    osc_b_hold = 1'b0;
    int    cycle = 0;
@@ -23,7 +30,7 @@
    int    tick_count;
    int    compared_count;
    int    valid_count;
-@@ -194,6 +203,9 @@
+@@ -194,6 +205,9 @@
      forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
    end
  
@@ -33,7 +40,7 @@
    initial begin
      scan_clk = 1'b0;
      @(scan_clock_start);
-@@ -264,6 +276,7 @@
+@@ -264,6 +278,7 @@
    logic [31:0] expected [MAX_LINES];
    logic [31:0] coupling [MAX_TAPS + 2];
    int stimulus_count;
@@ -41,7 +48,7 @@
    int expected_count;
    int coupling_delay;
    int coupling_taps;
-@@ -300,6 +313,7 @@
+@@ -300,6 +315,7 @@
      stimulus_count = 0;
      while (stimulus_count < MAX_LINES && stimulus[stimulus_count] != '1)
        stimulus_count++;
@@ -49,7 +56,7 @@
      expected_count = 0;
      while (expected_count < MAX_LINES && expected[expected_count] != '1)
        expected_count++;
-@@ -455,10 +469,10 @@
+@@ -455,10 +471,10 @@
      g = tick_count;
      if (g >= MAX_TICKS)
        fail_now("tick record full");
@@ -62,7 +69,7 @@
  
      sum_i = 0;
      sum_q = 0;
-@@ -476,7 +490,7 @@
+@@ -476,7 +492,7 @@
  
      if (valid) begin
        rx_valid = 1'b1;
@@ -71,7 +78,7 @@
        rx_guard = word[25:24];
        rx_i = saturate12(sample_i);
        rx_q = saturate12(sample_q);
-@@ -542,6 +556,7 @@
+@@ -542,6 +558,7 @@
        end
      end
      cycle++;
@@ -79,7 +86,7 @@
    endtask
  
    initial begin
-@@ -767,6 +782,8 @@
+@@ -767,6 +784,8 @@
    end
  
    // APB master
@@ -88,7 +95,7 @@
    task automatic apb_idle();
      apb_psel = 1'b0;
      apb_penable = 1'b0;
-@@ -803,6 +820,7 @@
+@@ -803,6 +822,7 @@
      end
      read_data = apb_prdata;
      error = apb_pslverr;
@@ -96,7 +103,7 @@
      if (waits > 0 && !aligned && address != ADDR_CANCELLER && address != ADDR_STATUS)
        fail($sformatf("APB access to 0x%03h took %0d wait states, the register file has none", address, waits));
      @(posedge pclk);
-@@ -836,12 +854,6 @@
+@@ -836,12 +856,6 @@
                       wanted, mask));
    endtask
  
@@ -109,7 +116,7 @@
    // Clock period of the exported core clock
    task automatic check_period(input real wanted_ns, input string what);
      real start_ns;
-@@ -928,10 +940,15 @@
+@@ -928,10 +942,15 @@
      apb_read(ADDR_STATUS, data);
      if (!data[3])
        fail($sformatf("STATUS.RX_FRAMED low after the first symbol start %s", what));
@@ -126,7 +133,7 @@
      if (count_after != (count_before + 1) % 65536)
        fail($sformatf("SYMBOL_COUNT went from %0d to %0d over the first symbol %s", count_before, count_after, what));
      if (cycle - first_edge > FRAMING_LIMIT_CYCLES)
-@@ -940,6 +957,96 @@
+@@ -940,6 +959,96 @@
               cycle - first_edge);
    endtask
  
@@ -223,7 +230,7 @@
    // With +trace_status, STATUS is printed at every input symbol start.
    task automatic trace_status();
      logic [31:0] data;
-@@ -950,8 +1057,8 @@
+@@ -950,8 +1059,8 @@
        if (symbol_count != seen) begin
          seen = symbol_count;
          apb_read(ADDR_STATUS, data);
@@ -234,7 +241,7 @@
        end
      end
    endtask
-@@ -979,6 +1086,24 @@
+@@ -979,6 +1088,24 @@
      return best_length > 2 * TICK_CYCLES ? best_start + best_length / 2 : -1;
    endfunction
  
@@ -259,7 +266,7 @@
    // Runs
    task automatic run_case_traffic(input bit figures);
      int symbols;
-@@ -990,22 +1115,25 @@
+@@ -990,22 +1117,25 @@
        fork
          trace_status();
        join_none
@@ -292,7 +299,7 @@
      if (figures) begin
        if (valid_count < 2)
          fail("fewer than two output samples, no throughput figure");
-@@ -1022,7 +1150,7 @@
+@@ -1022,7 +1152,7 @@
      check_register(ADDR_ID, '1, ID_VALUE, "ID after reset");
      check_register(ADDR_BANDWIDTH, 32'h0000_0101, 32'h0, "BANDWIDTH after reset");
      check_register(ADDR_CANCELLER, '1, CANCELLER_RESET, "CANCELLER after reset");
@@ -301,7 +308,7 @@
      apb_write(ADDR_CANCELLER, 32'hFFFF_FFFF);
      check_register(ADDR_CANCELLER, '1, CANCELLER_FIELDS, "CANCELLER written with ones");
      apb_write(ADDR_CANCELLER, CANCELLER_RESET);
-@@ -1033,6 +1161,7 @@
+@@ -1033,6 +1163,7 @@
      check_register(ADDR_ID, '1, ID_VALUE, "ID after a write");
      apb_write(ADDR_BANDWIDTH, 32'h0);
      check_register(ADDR_BANDWIDTH, 32'h0000_0101, 32'h0, "BANDWIDTH after writing the plan in use");
@@ -309,7 +316,7 @@
      run_case_traffic(1'b1);
    endtask
  
-@@ -1055,11 +1184,202 @@
+@@ -1055,11 +1186,202 @@
  
    task automatic run_plain_case();
      load_case(test_name);
@@ -512,7 +519,7 @@
    task automatic run_core_reset();
      logic [31:0] data;
      int stored_line;
-@@ -1068,6 +1388,9 @@
+@@ -1068,6 +1390,9 @@
      int reset_tick;
      int release_tick;
      int restart_tick;
@@ -522,7 +529,7 @@
      load_case("func7");
      if (expected_first_valid < 0)
        fail_now("case func7 transmits nothing");
-@@ -1088,6 +1411,17 @@
+@@ -1088,6 +1413,17 @@
      if (restart_tick >= stimulus_count ||
          restart_tick + guard_samples(stimulus[restart_tick][25:24]) + USEFUL_SAMPLES > stimulus_count)
        fail_now("case func7 ends before a whole symbol follows the core reset");
@@ -540,7 +547,7 @@
      compare_low = 0;
      compare_high = reset_tick + 1;
      idle_low = reset_tick + 1;
-@@ -1124,18 +1458,63 @@
+@@ -1124,18 +1460,63 @@
      apb_read(ADDR_CANCELLER, data, 1'b1, 1'b1);
      repeat (4) @(posedge pclk);
      check_register(ADDR_CANCELLER, '1, CANCELLER_RESET, "CANCELLER after the core reset");
@@ -605,7 +612,7 @@
      power_up();
  
      // A switch accepted over APB goes ahead through an APB reset that follows
-@@ -1171,12 +1550,60 @@
+@@ -1171,12 +1552,63 @@
      check_register(ADDR_CANCELLER, '1, CANCELLER_RESET, "CANCELLER in the first cycle after the APB reset", 1'b1);
      check_register(ADDR_BANDWIDTH, 32'h0000_0101, 32'h0000_0001, "BANDWIDTH after the APB reset");
      check_register(ADDR_ID, '1, ID_VALUE, "ID after the APB reset");
@@ -632,9 +639,12 @@
 +    normal_waits = apb_waits;
 +    $display("STATUS read in the first cycle after the APB reset: %0d wait states, the next read %0d", first_waits,
 +             normal_waits);
-+    if (first_waits < normal_waits + 1 || first_waits > normal_waits + 2)
-+      fail($sformatf("STATUS read in the first cycle after the APB reset took %0d wait states, the next read %0d",
-+                     first_waits, normal_waits));
++    if (first_waits < CORE_ACCESS_WAITS_MIN + 1 || first_waits > CORE_ACCESS_WAITS_MAX + 2)
++      fail($sformatf("STATUS read in the first cycle after the APB reset took %0d wait states, expected %0d to %0d",
++                     first_waits, CORE_ACCESS_WAITS_MIN + 1, CORE_ACCESS_WAITS_MAX + 2));
++    if (normal_waits < CORE_ACCESS_WAITS_MIN || normal_waits > CORE_ACCESS_WAITS_MAX)
++      fail($sformatf("STATUS read after the APB reset took %0d wait states, expected %0d to %0d", normal_waits,
++                     CORE_ACCESS_WAITS_MIN, CORE_ACCESS_WAITS_MAX));
 +
 +    // Either the cut read cleared SHORT_SYMBOL or the next read returns it.
 +    wait_tick(line_tick(second_next_line + guard_samples(line_guard(second_next_line)) + 4));
@@ -667,7 +677,7 @@
  
      apb_write(ADDR_CANCELLER, CANCELLER_OTHER);
      @(posedge pclk);
-@@ -1203,12 +1630,21 @@
+@@ -1203,12 +1635,21 @@
  
    task automatic run_both_resets();
      int restart;
@@ -690,7 +700,7 @@
      wait_tick(3000);
  
      @(posedge pclk);
-@@ -1226,6 +1662,8 @@
+@@ -1226,6 +1667,8 @@
      check_register(ADDR_BANDWIDTH, 32'h0000_0001, 32'h0, "BANDWIDTH in the first cycle after both resets", 1'b1);
      wait_not_busy(1'b0, "after both resets");
      check_period(osc_a_period_ns, "after both resets");
@@ -699,7 +709,7 @@
  
      restart = tick_count;
      start_ticks(0);
-@@ -1294,6 +1732,10 @@
+@@ -1294,6 +1737,10 @@
  
    task automatic run_switch();
      int line_after;
@@ -710,7 +720,7 @@
      load_case("workload");
      power_up();
      start_ticks(0);
-@@ -1307,6 +1749,33 @@
+@@ -1307,6 +1754,33 @@
      switch_plan(1'b0, 0, 1);
      check_framing(resync_tick, new_clock_edge, "after the switch to 8 MHz");
      check_resume(0);
