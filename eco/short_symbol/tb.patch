@@ -316,7 +316,7 @@
      run_case_traffic(1'b1);
    endtask
  
-@@ -1055,11 +1186,202 @@
+@@ -1055,9 +1186,199 @@
  
    task automatic run_plain_case();
      load_case(test_name);
@@ -515,11 +515,8 @@
 +               same_cycle_offset);
    endtask
  
-+
    task automatic run_core_reset();
-     logic [31:0] data;
-     int stored_line;
-@@ -1068,6 +1390,9 @@
+@@ -1068,6 +1389,9 @@
      int reset_tick;
      int release_tick;
      int restart_tick;
@@ -529,7 +526,7 @@
      load_case("func7");
      if (expected_first_valid < 0)
        fail_now("case func7 transmits nothing");
-@@ -1088,6 +1413,17 @@
+@@ -1088,6 +1412,17 @@
      if (restart_tick >= stimulus_count ||
          restart_tick + guard_samples(stimulus[restart_tick][25:24]) + USEFUL_SAMPLES > stimulus_count)
        fail_now("case func7 ends before a whole symbol follows the core reset");
@@ -547,7 +544,7 @@
      compare_low = 0;
      compare_high = reset_tick + 1;
      idle_low = reset_tick + 1;
-@@ -1124,18 +1460,63 @@
+@@ -1124,18 +1459,63 @@
      apb_read(ADDR_CANCELLER, data, 1'b1, 1'b1);
      repeat (4) @(posedge pclk);
      check_register(ADDR_CANCELLER, '1, CANCELLER_RESET, "CANCELLER after the core reset");
@@ -612,7 +609,7 @@
      power_up();
  
      // A switch accepted over APB goes ahead through an APB reset that follows
-@@ -1171,12 +1552,63 @@
+@@ -1171,12 +1551,63 @@
      check_register(ADDR_CANCELLER, '1, CANCELLER_RESET, "CANCELLER in the first cycle after the APB reset", 1'b1);
      check_register(ADDR_BANDWIDTH, 32'h0000_0101, 32'h0000_0001, "BANDWIDTH after the APB reset");
      check_register(ADDR_ID, '1, ID_VALUE, "ID after the APB reset");
@@ -677,7 +674,7 @@
  
      apb_write(ADDR_CANCELLER, CANCELLER_OTHER);
      @(posedge pclk);
-@@ -1203,12 +1635,21 @@
+@@ -1203,12 +1634,21 @@
  
    task automatic run_both_resets();
      int restart;
@@ -700,7 +697,7 @@
      wait_tick(3000);
  
      @(posedge pclk);
-@@ -1226,6 +1667,8 @@
+@@ -1226,6 +1666,8 @@
      check_register(ADDR_BANDWIDTH, 32'h0000_0001, 32'h0, "BANDWIDTH in the first cycle after both resets", 1'b1);
      wait_not_busy(1'b0, "after both resets");
      check_period(osc_a_period_ns, "after both resets");
@@ -709,7 +706,7 @@
  
      restart = tick_count;
      start_ticks(0);
-@@ -1294,6 +1737,10 @@
+@@ -1294,6 +1736,10 @@
  
    task automatic run_switch();
      int line_after;
@@ -720,13 +717,14 @@
      load_case("workload");
      power_up();
      start_ticks(0);
-@@ -1307,6 +1754,33 @@
+@@ -1307,6 +1753,34 @@
      switch_plan(1'b0, 0, 1);
      check_framing(resync_tick, new_clock_edge, "after the switch to 8 MHz");
      check_resume(0);
 +
 +    // The symbol in progress is cut to a short one, and a third switch falls
-+    // 1,000 samples into the useful part of the symbol after it.
++    // 1,750 samples into the useful part of the symbol after it, while the
++    // short one is equalized.
 +    current_line = stimulus_line;
 +    while (current_line > 0 && !(stimulus[current_line][27] && stimulus[current_line][26]))
 +      current_line--;
@@ -739,7 +737,7 @@
 +    read_short_symbol(1'b0, "before the short symbol ahead of the third switch");
 +    symbols = int'(status_word[31:16]);
 +
-+    wait_tick(line_tick(next_line + guard_samples(line_guard(next_line)) + 1000));
++    wait_tick(line_tick(next_line + guard_samples(line_guard(next_line)) + 1750));
 +    switch_plan(1'b1, resume_line, 0);
 +    read_short_symbol(1'b1, "after a switch that followed a short symbol");
 +    check_status_fields(symbols + 1, 1'b1, "after the third switch");
