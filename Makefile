@@ -297,7 +297,7 @@ SHORT_VIEW_DIR := $(SHORT)/views
 SHORT_MODELS := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(SHORT_VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
 SHORT_SDF := $(foreach corner,slow fast,$(SHORT)/switch/$(TOP)_$(corner).sdf)
 
-.PHONY: short-symbol short-symbol-sources short-symbol-views short-symbol-views-update short-symbol-clocks short-symbol-switch-test
+.PHONY: short-symbol short-symbol-mutants short-symbol-sources short-symbol-views short-symbol-views-update short-symbol-clocks short-symbol-switch-test
 short-symbol: $(SHORT_FINAL_DB) $(SHORT_GDS)
 short-symbol-views: $(SHORT_VIEW_DIR)/$(TOP).lef $(SHORT_MODELS)
 
@@ -390,6 +390,7 @@ ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci || status=1; \
 	$(MAKE) short-symbol-sources || status=1; \
 	signoff run signoff/$(TOP)_short_symbol.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-short-symbol || status=1; \
+	BUILD=$(BUILD) tests/short_symbol/run || status=1; \
 	tests/fourstate/run || status=1; \
 	tests/proofs/run || status=1; \
 	tests/shift_gates/run || status=1; \
@@ -412,6 +413,9 @@ proofs:
 
 shift-gates:
 	tests/shift_gates/run
+
+short-symbol-mutants: short-symbol-sources
+	BUILD=$(BUILD) tests/short_symbol/run
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan $(BUILD)/spares $(BUILD)/cts $(BUILD)/hold \
