@@ -716,6 +716,79 @@ A throwaway copy that forced the ``SCE`` input of ``u_equalizer.u_gate``
 low once shift began failed at the first clock edge after it, with ``SCE 0
 and GCLK 0 with CLK 0 in scan shift``.
 
+Release 1.2 bench
+-----------------
+
+Release 1.2 adds STATUS.SHORT_SYMBOL. The frozen bench stays as it is, and
+``eco/short_symbol/tb.patch`` adds the flag's checks to the copy that the
+release's sign-off configuration runs, beside the RTL patch. The patch was
+written from the interface description's SHORT_SYMBOL section and does not
+reach inside the design. Every STATUS check of the frozen bench expects bit
+8 low, and the twelve runs keep their names.
+
+================ ===============================================================
+Run              What it adds
+================ ===============================================================
+``workload``     reads STATUS every 1,500 ticks and fails if one read sees the
+                 flag, since every symbol of the case is complete
+``guards``       after its case, a symbol whose successor begins its useful
+                 part exactly 2,048 samples after its own (no flag), a symbol
+                 start inside a guard (ignored), a short symbol returned across
+                 a STATUS write and CANCELLER accesses, and two short symbols in
+                 a row returned by one read, each read followed by one that
+                 must return 0
+``drift``        sweeps one STATUS read across a short symbol's store in steps
+                 of one core cycle; exactly one of the two reads at each point
+                 returns the flag, and the point whose read is served in the
+                 store's own cycle leaves it set for the second read
+``core_reset``   a short symbol, then a core reset in mid-symbol: the read in
+                 the first ``pclk`` cycle after the reset gets ``apb_pslverr``
+                 with data 0 and no wait state, later reads return 0, and the
+                 symbol after the reset, whose useful part begins 1,000 samples
+                 after the cut one's, does not set the flag
+``apb_reset``    a short symbol returned across an APB reset by a read in the
+                 first cycle after it, with one or two more wait states than
+                 the interface's four to five, and a second short symbol whose
+                 read an APB reset cuts; the flag then reads 1 or 0 and the
+                 read after it 0
+``both_resets``  a short symbol before both resets; the flag reads 0 after them
+``switch``       a symbol cut short by the traffic, then a third switch 1,750
+                 samples into the next symbol's useful part while the short one
+                 is equalized; the flag survives the switch, reads 1 then 0, and
+                 the symbol cut by the switch does not set it
+================ ===============================================================
+
+On the patched RTL all 18 items of sign-off's bench pass, and its coverage
+reaches 99.89% of lines and 99.78% of branches. Sign-off's mutant check on
+the patched RTL catches 29 of 30 mutants and 20 of 20 in control logic, the
+one left being mutant 28 above. Its draw holds no mutant in the few lines
+that release 1.2 adds, so ``make short-symbol-mutants``
+(``tests/short_symbol/run``) builds eleven of our own into copies of the
+patched RTL and runs the seven runs that read STATUS on each:
+
+======== ============================================================ ==============================
+Mutant   Change                                                       Caught by
+======== ============================================================ ==============================
+1        every store sets the flag                                    every run
+2        buffer comparison inverted                                   every run
+3        flag set on the buffer comparison alone                      ``workload`` and four more
+4        a STATUS write clears the flag                               ``guards``
+5        a CANCELLER read clears the flag                             ``guards``
+6        a read clears the flag before the core serves it             ``drift``
+7        the clear wins over a store in the same cycle                ``drift``
+8        never cleared                                                ``guards`` and three more
+9        never set                                                    ``guards`` and three more
+10       no core reset                                                ``core_reset``, ``both_resets``
+11       flag at bit 9                                                ``guards`` and three more
+======== ============================================================ ==============================
+
+The patched bench on the unpatched RTL fails ``guards``, ``drift``,
+``apb_reset`` and ``switch`` (sign-off's bench, 14 of 18 items), and the
+mutant script run with the unpatched RTL as its mutant 0 fails on
+``guards``. The release's gate simulation, scan shift simulation and
+netlist switch test on the changed netlist are in the record of the change
+and in the release notes.
+
 Checks and proofs beside the runs
 ---------------------------------
 
@@ -741,10 +814,26 @@ decap present and counted      ``scripts/decap_report.tcl`` in    run 22's datab
                                ``make signoff``
 antenna figures on every       ``scripts/check_lef_pins.py``,     a copy of the LEF without ``rx_valid``'s
 signal pin of the LEF          ``make views``                     antenna lines
+SHORT_SYMBOL mutants caught    ``tests/short_symbol/run``,        the unpatched RTL as mutant 0
+and the patched RTL passing    ``make ci``
+change found by register       ``eco/short_symbol/connect.tcl``,  the changed database, whose new nets
+names on free spares           release 1.2 change stage           exist already
+every other net held, no       ``eco/short_symbol/route.py``,     a list of changed nets without
+unlisted net left unrouted     release 1.2 change stage           ``fill_buffer``
+every changed net routed       ``eco/short_symbol/splice.py``,    the connected database given as the
+before it is copied            release 1.2 change stage           scratch one, whose nets have no wire
+the two layouts differ         ``eco/short_symbol/close_up.py``   run 23's GDS given as both layouts
 ============================== ================================== ===========================================
 
 Weaknesses
 ----------
+
+* KLayout's Python ends a script that calls ``sys.exit`` or raises
+  ``SystemExit`` with a message with status 0 and prints nothing. The
+  GDS stage's ``scripts/stream_gds.py`` stops that way on empty or orphan
+  cells, so such a fault would not stop make. It is a script of the frozen
+  flow, left as run 23 has it. Sign-off's GDS checks read the result.
+  ``close_up.py`` prints its reason and exits with 1, and was seen to fail.
 
 * The spare cell report traces each spare flop's clock and reset pins up
   through buffers, inverters and clock gates to the core clock's root and

@@ -7,6 +7,14 @@ import sys
 
 import pya
 
+
+# KLayout's Python returns status 0 for sys.exit with a message, so a failure
+# prints its reason and exits with 1.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 
 layouts = {}
@@ -17,7 +25,7 @@ for role, path in (("start", start), ("changed", changed)):
 top_start = layouts["start"].top_cell()
 top_changed = layouts["changed"].top_cell()
 if top_start.name != top_changed.name:
-    sys.exit(f"top cells differ: {top_start.name} and {top_changed.name}")
+    fail(f"top cells differ: {top_start.name} and {top_changed.name}")
 
 # Difference of each layer over the whole block
 # The cells' own layouts are left out: the base layers are judged by sign-off's
@@ -57,7 +65,7 @@ with open(table, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print(open(table).read(), end="")
 if added.is_empty() and removed.is_empty():
-    sys.exit("the two layouts are equal")
+    fail("the two layouts are equal")
 
 # Close-up of the changed area
 view = pya.LayoutView()
