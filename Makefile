@@ -319,7 +319,7 @@ $(HASHES)/short_connect: $(FINAL_DB) FORCE
 	$(call hash,sha256sum $(FINAL_DB) eco/short_symbol/connect.tcl; openroad -version)
 
 $(HASHES)/short_route: $(SHORT_CONNECT_DB) FORCE
-	$(call hash,sha256sum $(SHORT_CONNECT_DB) eco/short_symbol/route.py eco/short_symbol/splice.py; openroad -version)
+	$(call hash,sha256sum $(SHORT_CONNECT_DB) eco/short_symbol/route.py eco/short_symbol/splice.py eco/short_symbol/def_nets.py; openroad -version)
 
 $(HASHES)/short_final: $(SHORT_ROUTE_DB) FORCE
 	$(call hash,sha256sum $(SHORT_ROUTE_DB) flow/finish.tcl scripts/stream_gds.py; openroad -version)
@@ -338,7 +338,7 @@ $(SHORT_CONNECT_DB): $(HASHES)/short_connect
 $(SHORT_ROUTE_DB): $(HASHES)/short_route
 	$(call run,short_route,CONNECT_DIR=$(SHORT)/connect OUT_DIR=$(SHORT)/scratch openroad -threads 8 -no_splash -exit -python eco/short_symbol/route.py)
 	$(call run,short_splice,CONNECT_DIR=$(SHORT)/connect SCRATCH_DIR=$(SHORT)/scratch OUT_DIR=$(@D) openroad -threads 8 -no_splash -exit -python eco/short_symbol/splice.py)
-	@grep -hE "^eco: .*(held|to route|nets copied)|DRT-0199" $(LOGS)/short_route.log $(LOGS)/short_splice.log | tail -4
+	@grep -hE "^eco: .*(held|to route|nets copied|router's wiring)|DRT-0199" $(LOGS)/short_route.log $(LOGS)/short_splice.log | tail -5
 
 $(SHORT_FINAL_DB): $(HASHES)/short_final
 	$(call run,short_finish,ROUTE_DB=$(SHORT_ROUTE_DB) OUT_DIR=$(@D) $(OPENROAD) flow/finish.tcl)

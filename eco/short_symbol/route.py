@@ -11,6 +11,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from def_nets import entries, patches  # noqa: E402
+
 connect_dir = os.environ["CONNECT_DIR"]
 out_dir = os.environ["OUT_DIR"]
 os.makedirs(out_dir, exist_ok=True)
@@ -31,8 +34,19 @@ if missing:
     sys.exit(f"changed nets not in the database: {missing}")
 
 # Held nets
+# A held net's patches come from the DEF, since the wire's path shapes leave
+# them out, and the new wires must keep their spacing to them.
+layers = {layer.getName(): layer for layer in block.getTech().getLayers()}
+held_patches = {}
+for name, entry in entries(f"{connect_dir}/{top}.def").items():
+    found = patches(entry)
+    if found and name not in changed:
+        if block.findNet(name) is None:
+            sys.exit(f"net {name} of the DEF is not in the database")
+        held_patches[name] = found
 held = 0
 shapes = 0
+patch_count = 0
 for net in block.getNets():
     wire = net.getWire()
     if net.getName() in changed or wire is None:
@@ -55,10 +69,15 @@ for net in block.getNets():
             else:
                 odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
             shapes += 1
+    for layer, x, y, x1, y1, x2, y2 in held_patches.pop(net.getName(), []):
+        odb.dbSBox_create(swire, layers[layer], x + x1, y + y1, x + x2, y + y2, "NONE")
+        patch_count += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-print(f"eco: {held} nets held as special wiring, {shapes} shapes")
+if held_patches:
+    sys.exit(f"patches of nets that were not held: {sorted(held_patches)[:20]}")
+print(f"eco: {held} nets held as special wiring, {shapes} shapes and {patch_count} patches")
 
 unrouted = [net.getName() for net in block.getNets() if not net.isSpecial() and net.getWire() is None
             and len(net.getITerms()) + len(net.getBTerms()) > 1]
@@ -103,3 +122,4 @@ for name in sorted(changed):
 if unwired:
     sys.exit(f"nets left without wires: {unwired}")
 design.writeDb(f"{out_dir}/{top}.odb")
+odb.write_def(block, f"{out_dir}/{top}.def")
