@@ -33,6 +33,16 @@ missing = [name for name in changed if block.findNet(name) is None]
 if missing:
     sys.exit(f"changed nets not in the database: {missing}")
 
+def wire_boxes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            yield shape.shape
+
+
 # Held nets
 # A held net's patches come from the DEF, since the wire's path shapes leave
 # them out, and the new wires must keep their spacing to them.
@@ -52,23 +62,17 @@ for net in block.getNets():
     if net.getName() in changed or wire is None:
         continue
     swire = odb.dbSWire_create(net, "ROUTED")
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        shape = odb.dbWirePathShape()
-        while paths.getNextShape(shape):
-            box = shape.shape
-            if box.isVia():
-                x, y = box.getViaXY()
-                via = box.getTechVia()
-                if via is not None:
-                    odb.dbSBox_create(swire, via, x, y, "NONE")
-                else:
-                    odb.dbSBox_create(swire, box.getVia(), x, y, "NONE")
+    for box in wire_boxes(wire):
+        if box.isVia():
+            x, y = box.getViaXY()
+            via = box.getTechVia()
+            if via is not None:
+                odb.dbSBox_create(swire, via, x, y, "NONE")
             else:
-                odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
-            shapes += 1
+                odb.dbSBox_create(swire, box.getVia(), x, y, "NONE")
+        else:
+            odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+        shapes += 1
     for layer, x, y, x1, y1, x2, y2 in held_patches.pop(net.getName(), []):
         odb.dbSBox_create(swire, layers[layer], x + x1, y + y1, x + x2, y + y2, "NONE")
         patch_count += 1
@@ -97,26 +101,17 @@ detailed_route -output_drc {out_dir}/drc.rpt -droute_end_iter 30 -verbose 1
 
 unwired = []
 for name in sorted(changed):
-    net = block.findNet(name)
-    layers = set()
+    wire = block.findNet(name).getWire()
+    used = set()
     length = 0
-    wire = net.getWire()
-    if wire is not None:
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        while paths.getNextPath(path):
-            shape = odb.dbWirePathShape()
-            while paths.getNextShape(shape):
-                box = shape.shape
-                if box.isVia():
-                    via = box.getTechVia() or box.getVia()
-                    layers.add(via.getName())
-                else:
-                    layers.add(box.getTechLayer().getName())
-                    length += max(box.getDX(), box.getDY())
-    print(f"eco: {name:40s} {length / 1000:8.1f} um  {' '.join(sorted(layers)) or 'no wire'}")
-    if not layers:
+    for box in wire_boxes(wire) if wire is not None else []:
+        if box.isVia():
+            used.add((box.getTechVia() or box.getVia()).getName())
+        else:
+            used.add(box.getTechLayer().getName())
+            length += max(box.getDX(), box.getDY())
+    print(f"eco: {name:40s} {length / 1000:8.1f} um  {' '.join(sorted(used)) or 'no wire'}")
+    if not used:
         unwired.append(name)
 
 if unwired:
