@@ -8,7 +8,12 @@ time and test the block. The ports and registers are described in the
 interface description, and the design in the specification.
 
 Figures that come from a layout name its run in the run table. Run 23 is
-the closing layout.
+release 1.1's layout, and run 24, release 1.2's, is run 23 with the
+SHORT_SYMBOL change on Metal1 to Metal3. The outline, pins, clock tree,
+grid and cells are the same in both, and the clock arrivals, IR drop and
+power given here for run 23 hold for run 24 to within 1 ps, 0.01% and
+0.001 mW. Release 1.2's LEF and timing models are in
+``views/short_symbol``.
 
 Outline and pins
 ----------------

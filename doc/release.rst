@@ -1,6 +1,106 @@
 Haboob-ECR releases
 ===================
 
+Each release is named by the commit that holds it.
+
+============ ============ ==================================================
+Release      Commit       Layout
+============ ============ ==================================================
+1.2          see Run      run 24, run 23 with STATUS.SHORT_SYMBOL added by
+                          a metal-only change
+1.1          1fab7cf      run 23
+1.0          d00bc3b      run 22
+============ ============ ==================================================
+
+Release 1.2
+-----------
+
+Release 1.2 adds one register field, STATUS.SHORT_SYMBOL at bit 8
+(interface description, SHORT_SYMBOL), the way a block is changed once its
+base masks exist: by a metal-only change on run 23's routed database, with
+spare cells that release 1.1 placed for it. Run 23's RTL, bench, flow and
+constraints are unchanged, and ``make final`` still builds run 23. The
+change's RTL and bench are patches in ``eco/short_symbol`` applied to
+copies, and the change itself is the stage ``make short-symbol``. It is
+signed off by its own configuration, ``signoff/haboob_ecr_short_symbol.toml``,
+with the specification's limits, a table of what it must leave as run 23
+has it, and its own targets.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+* STATUS bit 8, SHORT_SYMBOL, read-only and cleared by a STATUS read that
+  the core serves, is set when the framer stores a symbol whose successor
+  began its useful part before all 2,048 useful samples arrived. A core
+  reset clears it and an APB reset leaves it. Bit 8 read 0 in release 1.1.
+* The flag is built from two of the 125 spare clusters, ``spare_west_30``
+  by the framer and ``spare_west_02`` by the register handshake, eight
+  cells in all. No cell was added, removed or moved, and 19 nets were
+  routed again on Metal1 to Metal3.
+* The bench copy checks the flag in seven of its twelve runs, and eleven
+  mutants of the new logic are all caught (``make short-symbol-mutants``).
+
+Masks changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Metal1, Via1, Metal2, Via2 and Metal3 change. Metal1 changes only by the
+router's pin access patches (0.75 um2 added, 0.27 um2 removed). Every base
+layer and every layer from Via3 to TopMetal2 is as in release 1.1, which
+sign-off's frozen check and a layer-by-layer comparison of the two GDS
+files both show (record SHORT_SYMBOL by metal-only change, run 24).
+
+Run
+~~~
+
+``make signoff`` on a clean clone of commit c71e114, from an empty build
+folder, built run 23, then run 24 from it, and ended in ``SIGNOFF PASS
+haboob_ecr_short_symbol`` for the change, with ``--record``, and ``SIGNOFF
+PASS haboob_ecr`` for run 23, with the kit's DRC deck and its extra rules
+on both, and with every script of our own passing beside them. Its
+figures are in ``runs/signoff.csv`` under ``haboob_ecr_short_symbol``.
+
+================================ ====================================================
+Item                             Run 24
+================================ ====================================================
+setup, slow corner               func8 +0.214 ns, func7 +1.105 ns, shift +12.38 ns
+hold, every mode and corner      +0.021 ns at worst (fast corner)
+core clock insertion and skew    2.405 ns and 0.378 ns (func8, slow corner)
+rise minus fall at any sink      35.2 ps at worst (func8, slow corner), limit 40
+netlist switch test              five switches pass at the slow and fast corners,
+                                 shortest phase 4.524 ns, framing within 25,374
+                                 cycles
+static IR drop                   0.137% (1.65 mV), on 40.3 mW
+DRC with the kit's deck          no violation, with the extra rules
+cells added, removed, moved      none (target 0)
+nets rerouted                    19 (target at most 19)
+================================ ====================================================
+
+Views
+~~~~~
+
+The change has its own LEF and six timing models in ``views/short_symbol``.
+The LEF equals release 1.1's. The models differ from release 1.1's by 9 ps
+at most, in the setup time of ``apb_pwdata[0]`` at the slow corner, and
+list two pairs of removed tables in another order. Release 1.1's views in
+``views/`` stay as they were.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The flop that holds SHORT_SYMBOL is a spare on no scan chain. Its logic
+  adds 52 stuck-at faults that scan does not test, and a stuck-at-0 on the
+  read multiplexer's flag input is not tested either (integration notes,
+  SHORT_SYMBOL flag). A functional test over APB covers them.
+* A STATUS read cut by an APB reset may clear the flag without delivering
+  it (interface description, SHORT_SYMBOL).
+* 123 spare clusters remain free. The spare cell report of release 1.1
+  fails by design on the two used clusters and is not part of this
+  release's sign-off.
+* The limitations of release 1.1 below still hold: the ``osc_a_clk`` duty
+  cycle window, the decap estimate, the fill, the IR feed, the activity,
+  the switch test's models, the MER figure, mutant 28, and the random part
+  of the ``rtl`` check, now 310 of 21,495 points.
+
 Release 1.1
 -----------
 

@@ -36,6 +36,7 @@ Run Taps     Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area 
 21  12       sign-off [#]_    +0.399    0.000     +0.049    0        0     2,515,928 (60%)   :doc:`clock_duty`
 22  12       sign-off [#]_    +0.234    0.000     +0.031    0        0     2,534,335 (60%)   :doc:`clock_duty`
 23  12       sign-off [#]_    +0.214    0.000     +0.021    0        0     2,546,042 (60%)   :doc:`spare_cells`
+24  12       sign-off [#]_    +0.214    0.000     +0.021    0        0     2,546,042 (60%)   :doc:`short_symbol`
 === ======== ================ ========= ========= ========= ======== ===== ================= ========================
 
 .. [#] Stopped after the timing report on two unconstrained endpoints, the
@@ -84,11 +85,17 @@ Run Taps     Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area 
    (same netlist and DEF), and ``make signoff`` with ``--record`` on the
    clean build at commit cc2ad51, the closing run of release 1.1. Hold as
    for run 19.
+.. [#] Release 1.2: STATUS.SHORT_SYMBOL by a metal-only change on run 23's
+   final database, eight spare cells and 19 nets routed again on Metal1 to
+   Metal3. ``make signoff`` on a clean clone of commit c71e114 from an
+   empty build folder, with ``--record`` for the change's configuration.
+   Area and overflow are run 23's, since no cell changed.
 
 ``signoff.csv`` holds run 23's main figures, written by ``signoff run
-signoff/haboob_ecr.toml --record``. Runs 12 to 14 ran the clock tree stage and later ones from run 11's scan
+signoff/haboob_ecr.toml --record``, and run 24's under
+``haboob_ecr_short_symbol``. Runs 12 to 14 ran the clock tree stage and later ones from run 11's scan
 database, with timing on placement parasitics, except for runs 12 and 13,
-whose figures are from global route. Run 23 is the current routed layout.
+whose figures are from global route. Run 24 is the current routed layout, and run 23 the layout it changes.
 Run 7 was the first routed. Run 5's core, 4,116.0 x
 1,024.38 um, is now the frozen outline. Run 5's long paths, all RTL paths
 of one cycle, were:
