@@ -6,7 +6,7 @@ Each release is named by the commit that holds it.
 ============ ============ ==================================================
 Release      Commit       Layout
 ============ ============ ==================================================
-1.2          see Run      run 24, run 23 with STATUS.SHORT_SYMBOL added by
+1.2          61a04ce      run 24, run 23 with STATUS.SHORT_SYMBOL added by
                           a metal-only change
 1.1          1fab7cf      run 23
 1.0          d00bc3b      run 22
@@ -58,6 +58,11 @@ haboob_ecr_short_symbol`` for the change, with ``--record``, and ``SIGNOFF
 PASS haboob_ecr`` for run 23, with the kit's DRC deck and its extra rules
 on both, and with every script of our own passing beside them. Its
 figures are in ``runs/signoff.csv`` under ``haboob_ecr_short_symbol``.
+``signoff run signoff/haboob_ecr_short_symbol.toml --release`` on commit
+61a04ce, which holds that record and an empty pending list, ended in
+``SIGNOFF PASS haboob_ecr_short_symbol: 32 passed``. Its record check
+found the same figures as the record. At a release the kit's extra DRC
+rules are left out, and they passed in the ``make signoff`` run.
 
 ================================ ====================================================
 Item                             Run 24

@@ -20,8 +20,12 @@ clean clone of commit c71e114, built from an empty build folder, rebuilt
 run 23 with the frozen flow, made the change from it, and ended in
 `SIGNOFF PASS haboob_ecr_short_symbol: 31 passed` for run 24 and `SIGNOFF
 PASS haboob_ecr: 31 passed` for run 23, in func8, func7 and shift, and our
-own scripts pass on both layouts. Each release is named by its commit in
-`doc/release.rst`: 1.1 is 1fab7cf and 1.0 is d00bc3b.
+own scripts pass on both layouts. Release 1.2 rests on run 24: `signoff
+run signoff/haboob_ecr_short_symbol.toml --release` on commit 61a04ce,
+which holds its record, ended in `SIGNOFF PASS haboob_ecr_short_symbol: 32
+passed`, its record check included, with nothing pending. Each release is
+named by its commit in `doc/release.rst`: 1.2 is 61a04ce, 1.1 is 1fab7cf
+and 1.0 is d00bc3b.
 
 ![Routed layout, run 24](runs/layout_short_symbol.png)
 
@@ -137,7 +141,7 @@ reason, are listed in `runs/rtl_freeze.rst`.
 
 Open, with no sign-off item behind them:
 - `osc_a_clk` must hold its duty cycle within 49.74% to 50.26% at its pad,
-  since run 23's shortest phase of 4.524 ns is all the margin above the
+  since the shortest phase of 4.524 ns, in runs 23 and 24, is all the margin above the
   4.5 ns limit (`doc/integration.rst`, Oscillator duty cycle). Board
   oscillators commonly specify 45% to 55%.
 - The SHORT_SYMBOL flag sits in a spare flop on no scan chain, so 52
@@ -174,10 +178,11 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the `signoff` command. `signoff`
 is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 The test command is `.ci/run`, which installs what is missing and runs
-`make ci`. On a clean clone of commit 1885c4a with an empty `HOME` it
-passed in about 9 minutes (bench 18 of 18, coverage, mutants, four-state
-start-up, proofs, shift gate check, placement at +0.432 ns in func8, the
-early sign-off run and the floorplan check).
+`make ci`. On a clean clone of commit 61a04ce with an empty `HOME` it
+passed in 24 minutes: bench 18 of 18, coverage and mutants for both
+releases, the eleven SHORT_SYMBOL mutants caught, the four-state start-up,
+the proofs, the shift gate check, placement at +0.432 ns in func8, the
+early sign-off run and the floorplan check.
 
 | Command | What it does |
 |---|---|
