@@ -61,8 +61,11 @@ figures are in ``runs/signoff.csv`` under ``haboob_ecr_short_symbol``.
 ``signoff run signoff/haboob_ecr_short_symbol.toml --release`` on commit
 61a04ce, which holds that record and an empty pending list, ended in
 ``SIGNOFF PASS haboob_ecr_short_symbol: 32 passed``. Its record check
-found the same figures as the record. At a release the kit's extra DRC
-rules are left out, and they passed in the ``make signoff`` run.
+found the same figures as the record. ``signoff run
+signoff/haboob_ecr.toml --release`` on the same commit and build, on run
+23, ended in ``SIGNOFF PASS haboob_ecr: 31 passed``. At a release the
+kit's extra DRC rules are left out, and they passed in the ``make
+signoff`` run.
 
 ================================ ====================================================
 Item                             Run 24

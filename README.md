@@ -23,7 +23,9 @@ PASS haboob_ecr: 31 passed` for run 23, in func8, func7 and shift, and our
 own scripts pass on both layouts. Release 1.2 rests on run 24: `signoff
 run signoff/haboob_ecr_short_symbol.toml --release` on commit 61a04ce,
 which holds its record, ended in `SIGNOFF PASS haboob_ecr_short_symbol: 32
-passed`, its record check included, with nothing pending. Each release is
+passed`, its record check included, with nothing pending, and the same
+release run of `signoff/haboob_ecr.toml` on run 23 ended in `SIGNOFF PASS
+haboob_ecr: 31 passed`. Each release is
 named by its commit in `doc/release.rst`: 1.2 is 61a04ce, 1.1 is 1fab7cf
 and 1.0 is d00bc3b.
 
