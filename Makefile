@@ -19,6 +19,12 @@ SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
 export TMPDIR := /tmp
 
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+# A derivative's settings replace some of flow/settings.tcl in every stage.
+DERIVATIVE ?=
+ifneq ($(DERIVATIVE),)
+export DERIVATIVE_SETTINGS := flow/$(DERIVATIVE)/settings.tcl
+endif
 HASHES := $(BUILD)/flow/hashes
 LOGS := $(BUILD)/flow/logs
 
@@ -65,7 +71,7 @@ views: $(VIEWS)
 # section of the settings, the tool, and the previous stage's result. Each
 # hash file is rewritten only when it differs, so the new file dates of a
 # fresh checkout rebuild nothing.
-settings = awk '/^\# (Kit|Synthesis|Floorplan|Power grid|Placement|Spare cells|Clock tree|Routing)$$/ { keep = ($$0 == "\# Kit" || $$0 == "\# $(1)") } keep' flow/settings.tcl
+settings = awk '/^\# (Kit|Synthesis|Floorplan|Power grid|Placement|Spare cells|Clock tree|Routing|Derivative)$$/ { keep = ($$0 == "\# Kit" || $$0 == "\# $(1)") } keep' flow/settings.tcl $(DERIVATIVE_SETTINGS)
 
 # Each make gets its own scratch file, since sign-off runs two at once.
 define hash
@@ -196,9 +202,10 @@ $(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(FINAL_DB) $(VIEW_DIR)/$(TOP)_$(2).spef flow/
 endef
 $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
 
+VIEWS_COMMITTED ?= views
 views-update: $(VIEW_DIR)/$(TOP).lef $(MODELS)
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $^ $(VIEWS_COMMITTED)/
 
 # Clock reports
 # Insertion, skew and the difference of rise and fall, in both functional
@@ -381,6 +388,17 @@ short-symbol-switch-test: $(SHORT_SDF)
 	cat $(SHORT)/switch/slow.log $(SHORT)/switch/fast.log; \
 	exit $$status
 
+
+# Release 1.3: the compact derivative
+# Release 1.2's function laid out anew in a strip a fifth shorter. Every
+# stage above runs again in a make of its own, with the derivative's
+# settings, release 1.2's patched RTL and its own build folder, so that
+# make compact-place, compact-final, compact-views and so on build it.
+COMPACT := $(BUILD)/compact
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) DERIVATIVE=compact RTL_DIR=$(SHORT)/rtl VIEWS_COMMITTED=views/compact
+
+compact-%: short-symbol-sources FORCE
+	$(COMPACT_MAKE) $*
 
 # Continuous integration
 # Every step runs even when an earlier one fails, so that one landing shows

@@ -61,14 +61,23 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # The middle gap sits at the center of the strip with column 1 west of it and
 # columns 2 and 3 east. North macros keep R0, south ones are mirrored (MX):
 # the macro's pins are on its bottom edge, so both pin edges face the channel.
-set middle [expr {($core_x0 + $core_x1) / 2}]
+# A derivative may move the middle gap off the centre and narrow the second
+# gap.
+if {[info exists middle_gap_center]} {
+    set middle [expr {$core_x0 + $middle_gap_center}]
+} else {
+    set middle [expr {($core_x0 + $core_x1) / 2}]
+}
+if {![info exists second_gap]} {
+    set second_gap $column_gap
+}
 set column_x(1) [expr {$middle - $column_gap / 2 - $sram_width}]
 set column_x(2) [expr {$middle + $column_gap / 2}]
-set column_x(3) [expr {$column_x(2) + $sram_width + $column_gap}]
+set column_x(3) [expr {$column_x(2) + $sram_width + $second_gap}]
 foreach column {1 2 3} {
     set column_x($column) [expr {$core_x0 + round(($column_x($column) - $core_x0) / $site_width) * $site_width}]
 }
-if {$column_x(1) - $core_x0 < 2 * $column_gap || $core_x1 - ($column_x(3) + $sram_width) < $column_gap} {
+if {$column_x(1) - $core_x0 < 2 * $column_gap || $core_x1 - ($column_x(3) + $sram_width) < $second_gap} {
     error "core of [format %.0f $core_width] um leaves no west or east region beside the SRAM columns"
 }
 
@@ -187,7 +196,10 @@ place_edge north $receive [expr {$core_x0 + 2 * $column_gap}]
 
 # Transmit port at the east end, ending with its clock
 set transmit [concat tx_sym_start tx_valid [interleave tx_i tx_q 11] tx_clk]
-place_edge south $transmit [expr {$core_x1 - 2 * $column_gap - [llength $transmit] * $pin_tracks * $track_pitch_x}]
+if {![info exists transmit_inset]} {
+    set transmit_inset [expr {2 * $column_gap}]
+}
+place_edge south $transmit [expr {$core_x1 - $transmit_inset - [llength $transmit] * $pin_tracks * $track_pitch_x}]
 
 # Clocks above the middle gap
 set clocks {osc_a_clk osc_b_clk scan_clk}

@@ -140,3 +140,8 @@ set antenna_margin 10
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set detail_iterations 30
+# Derivative
+# A derivative's own settings, which make names, replace those above.
+if {[info exists ::env(DERIVATIVE_SETTINGS)]} {
+    source $::env(DERIVATIVE_SETTINGS)
+}
