@@ -12,6 +12,23 @@ Release      Commit       Layout
 1.0          d00bc3b      run 22
 ============ ============ ==================================================
 
+Release 1.2 holds the whole design at 12 taps: the specification and its
+review table, the bit-exact reference model and its cases, the RTL, the
+self-checking top-level bench, a unit bench for every unit, the four-state
+start-up simulation, and the constraints of func8, func7 and shift. The
+bench passes all twelve runs and catches 29 of 30 mutants and 20 of 20
+control mutants, with line and branch coverage above 90%, and ``make
+proofs`` shows the mutant left to be equivalent. The flow runs from
+synthesis through placement, scan, clock tree, shift hold, routing and the
+fix-up stage to GDS. It places spare cells, with their report, and decap
+ahead of the detailed route, with its report. The hand-off views carry
+antenna figures on the LEF pins, which the LEF pin check holds, and timing
+models with only the arcs that have a path. The scan shift simulation and
+the netlist switch test run on the final netlist, the switch test at one
+start offset in ``make signoff`` and at eight in ``make switch-sweep``.
+The RTL was frozen at commit 8ca1666, and the four changes since are given
+with their reasons in the record RTL freeze.
+
 Release 1.2
 -----------
 
@@ -29,16 +46,25 @@ has it, and its own targets.
 Changes since 1.1
 ~~~~~~~~~~~~~~~~~
 
-* STATUS bit 8, SHORT_SYMBOL, read-only and cleared by a STATUS read that
-  the core serves, is set when the framer stores a symbol whose successor
-  began its useful part before all 2,048 useful samples arrived. A core
-  reset clears it and an APB reset leaves it. Bit 8 read 0 in release 1.1.
+* STATUS bit 8, SHORT_SYMBOL, tells the system controller that the framer
+  has stored a short symbol since STATUS was last read. It is read-only and
+  cleared by a STATUS read that the core serves, and it is set when the
+  framer stores a symbol whose successor began its useful part before all
+  2,048 useful samples arrived. A core reset clears it and an APB reset
+  leaves it. Bit 8 read 0 in release 1.1.
 * The flag is built from two of the 125 spare clusters, ``spare_west_30``
   by the framer and ``spare_west_02`` by the register handshake, eight
-  cells in all. No cell was added, removed or moved, and 19 nets were
-  routed again on Metal1 to Metal3.
+  cells in all, each cluster chosen by its distance from the registers it
+  joins. No cell was added, removed or moved. The 19 changed nets were
+  routed again on Metal1 to Metal3 with every other wire held, and their
+  wiring was copied back into the connected database. The change stage
+  (``make short-symbol``) connects, routes, splices, finishes and writes
+  GDS in ``build/short_symbol``.
+* The first version of the change lost the router's minimum-area patches,
+  which sign-off's routing check found. The stage now keeps them.
 * The bench copy checks the flag in seven of its twelve runs, and eleven
-  mutants of the new logic are all caught (``make short-symbol-mutants``).
+  mutants of the new logic are all caught (``make short-symbol-mutants``,
+  verification notes, Release 1.2 bench).
 
 Masks changed from 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -47,17 +73,29 @@ Metal1, Via1, Metal2, Via2 and Metal3 change. Metal1 changes only by the
 router's pin access patches (0.75 um2 added, 0.27 um2 removed). Every base
 layer and every layer from Via3 to TopMetal2 is as in release 1.1, which
 sign-off's frozen check and a layer-by-layer comparison of the two GDS
-files both show (record SHORT_SYMBOL by metal-only change, run 24).
+files both show (record SHORT_SYMBOL by metal-only change, run 24). The
+record draws the changed area, 770 um wide.
 
 Run
 ~~~
 
 ``make signoff`` on a clean clone of commit c71e114, from an empty build
-folder, built run 23, then run 24 from it, and ended in ``SIGNOFF PASS
-haboob_ecr_short_symbol`` for the change, with ``--record``, and ``SIGNOFF
-PASS haboob_ecr`` for run 23, with the kit's DRC deck and its extra rules
-on both, and with every script of our own passing beside them. Its
-figures are in ``runs/signoff.csv`` under ``haboob_ecr_short_symbol``.
+folder, rebuilt run 23 from synthesis with the frozen flow, made the
+change from it (``make short-symbol``) and wrote both layouts' views. It
+ended in ``SIGNOFF PASS haboob_ecr_short_symbol: 31 passed`` for run 24,
+with ``--record``, and ``SIGNOFF PASS haboob_ecr: 31 passed`` for run 23,
+in func8, func7 and shift, with the kit's DRC deck and its extra rules on
+both. Every script of our own passed beside them on both layouts: the
+clock reports, the four-state start-up, the proofs, the shift gate check,
+the floorplan check, the spare cell and decap reports on run 23, the scan
+shift simulation of both final netlists (8 chains of 821 or 822
+registers, no errors) and the five-switch netlist test. Its figures are in
+``runs/signoff.csv`` under ``haboob_ecr_short_symbol``. The run 23 rows
+there stay from release 1.1's recorded run, since that layout is frozen,
+and this run's record check found them again. After commit c71e114,
+``eco/short_symbol/route.py`` changed in form only (commit d28b138), and
+on the same connected database it wrote the same scratch and routed DEF
+(SHA-256). No other input of a flow stage or of the change has changed.
 ``signoff run signoff/haboob_ecr_short_symbol.toml --release`` on commit
 61a04ce, which holds that record and an empty pending list, ended in
 ``SIGNOFF PASS haboob_ecr_short_symbol: 32 passed``. Its record check
@@ -67,6 +105,16 @@ signoff/haboob_ecr.toml --release`` on the same commit and build, on run
 kit's extra DRC rules are left out, and they passed in the ``make
 signoff`` run.
 
+CI (``.ci/run``, which runs ``make ci``) passed in 24 minutes on a clean
+clone of commit 61a04ce with an empty ``HOME``: the bench 18 of 18,
+coverage and mutants for both releases, the eleven SHORT_SYMBOL mutants
+caught, the four-state start-up, the proofs, the shift gate check,
+placement at +0.432 ns in func8, the early sign-off run and the floorplan
+check.
+
+The change's own targets were set in its sign-off configuration before the
+change was made.
+
 ================================ ====================================================
 Item                             Run 24
 ================================ ====================================================
@@ -75,12 +123,19 @@ hold, every mode and corner      +0.021 ns at worst (fast corner)
 core clock insertion and skew    2.405 ns and 0.378 ns (func8, slow corner)
 rise minus fall at any sink      35.2 ps at worst (func8, slow corner), limit 40
 netlist switch test              five switches pass at the slow and fast corners,
-                                 shortest phase 4.524 ns, framing within 25,374
-                                 cycles
+                                 in mid-symbol both ways, after a core reset alone,
+                                 after an APB reset alone and on a symbol start,
+                                 shortest phase 4.524 ns (low, ``tx_clk``, slow
+                                 corner), framing within 25,374 cycles
 static IR drop                   0.137% (1.65 mV), on 40.3 mW
 DRC with the kit's deck          no violation, with the extra rules
-cells added, removed, moved      none (target 0)
-nets rerouted                    19 (target at most 19)
+cells added, removed, moved      none, and none resized (target 0)
+nets rerouted                    19 (target at most 19, the plan's count)
+masks held                       ports, pins, outline, placement, base layers,
+                                 clock tree and Via3 to TopMetal2 all held, frozen
+                                 check 15 of 15 (target all held)
+wire added                       1,220 um in sign-off's total, 574 um of it on
+                                 ``symbol_short`` (no target)
 ================================ ====================================================
 
 Views
@@ -103,7 +158,12 @@ Known limitations
   it (interface description, SHORT_SYMBOL).
 * 123 spare clusters remain free. The spare cell report of release 1.1
   fails by design on the two used clusters and is not part of this
-  release's sign-off.
+  release's sign-off. Run by hand on run 24, it reports exactly the 25 pins
+  that the change connected.
+* KLayout's Python returns status 0 when a script exits with a message, so
+  the frozen GDS stage would not stop make on empty or orphan cells
+  (verification notes, Weaknesses).
+* The bench's two oscillator processes repeat each other.
 * The limitations of release 1.1 below still hold: the ``osc_a_clk`` duty
   cycle window, the decap estimate, the fill, the IR feed, the activity,
   the switch test's models, the MER figure, mutant 28, and the random part
@@ -128,18 +188,21 @@ Changes since 1.0
   within 101.4 um.
 * Decap takes every free site where it fits, ahead of the detailed route,
   3,806 pF in all at the typical corner (an estimate). Release 1.0 left it
-  out because decap placed after routing lands on Metal1 wires (record
+  out after a Metal1 spacing fault, because decap placed after routing
+  lands on Metal1 wires that the router had laid through fill (record
   Decap cells and Metal1 spacing).
 * The clock tree and shift hold stages write their delay chains with one
   procedure.
 * The LEF's signal pins carry gate, diffusion, partial metal and cut areas
   for the chip's antenna check, and the LEF pin check fails a pin without
-  them.
+  them (record Antenna figures and forwarded clock arcs in the hand-off
+  views).
 * The timing models keep only the forwarded clocks' arcs that have a path,
   rise after rise and fall after fall, and each header names the tables
   removed.
 * The netlist switch test takes the start offset of ``osc_b_clk`` as a
-  parameter, and ``make switch-sweep`` runs it at eight offsets. The
+  parameter, and ``make switch-sweep`` runs it at eight offsets at the slow
+  corner, and at the fast corner at the offset with the shortest phase. The
   integration notes give the duty cycle error that the 4.5 ns limit leaves
   at each oscillator pad.
 
@@ -215,6 +278,22 @@ Release 1.0
 
 Release 1.0 hands Haboob-ECR to chip integration. It rests on run 22, the
 closing layout, which is signed off in func8, func7 and scan shift.
+
+Changes since run 20
+~~~~~~~~~~~~~~~~~~~~
+
+Run 22 closed the two misses that run 20 left.
+
+* A BANDWIDTH write whose setup phase fell in the first ``pclk`` cycle
+  after an APB reset alone completed with ``apb_pslverr`` high. The
+  register file now loads its switch request only once its own
+  synchronized reset has released, and the bench's ``apb_reset`` run
+  checks that write.
+* The clock's rise and fall difference missed the plan's 40 ps by up to
+  1.7 ps. The clock tree stage no longer hangs SRAM and port tap buffers on
+  a free tap's own net, and its delay pads use ``sg13g2_inv_4`` ahead of
+  the ``sg13g2_inv_8``, which brought the spread of the sinks from 74 to
+  56 ps (record Clock rise and fall, runs 21 and 22).
 
 Run
 ~~~
