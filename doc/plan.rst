@@ -349,6 +349,17 @@ change is a patch applied to a copy of that RTL. The spare cells used are
 listed in the Haboob-ECR integration notes, section Spare cells, and the
 layout detail is in the change's run record.
 
+Release 1.3 derivative
+----------------------
+
+Release 1.3 is release 1.2's function in a strip a fifth shorter, so that
+the chip has room east of the block for another one. The RTL, the bench,
+the ports, the clocks and every limit are release 1.2's. Only the outline
+and the layout change: the die keeps its height of 1,047.06 um and is at
+most 3,463,800 um2, 80% of run 23's. The floorplan is in section Release
+1.3 floorplan below. Releases 1.1 and 1.2 stay as they are and are still
+built from the same sources.
+
 .. include:: units/canceller.rst
 
 .. include:: units/fft.rst
@@ -364,3 +375,5 @@ layout detail is in the change's run record.
 .. include:: units/clock_tree.rst
 
 .. include:: units/crossings.rst
+
+.. include:: units/compact.rst
