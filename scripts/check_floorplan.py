@@ -3,6 +3,7 @@
 Run from the project root: openroad -python -exit scripts/check_floorplan.py DATABASE
 """
 
+import os
 import re
 import sys
 
@@ -60,6 +61,9 @@ class Checker:
 
 def main():
     settings = read_settings(SETTINGS)
+    # A derivative's settings replace some of the base ones, as in the flow.
+    derivative = read_settings(os.environ["DERIVATIVE_SETTINGS"]) if os.environ.get("DERIVATIVE_SETTINGS") else {}
+    settings.update(derivative)
     tech = Tech()
     design = Design(tech)
     design.readDb(sys.argv[1])
@@ -77,7 +81,14 @@ def main():
 
     # Outline
     aspect = core_width / core_height
-    result.check("outline is a 4:1 strip", 3.5 <= aspect <= 4.5, f"{core_width:.1f} x {core_height:.1f} um, {aspect:.2f}:1")
+    if "die_size" in derivative:
+        # A derivative is held to its own outline instead of the 4:1 strip.
+        die_width, die_height = (float(value) for value in settings["die_size"])
+        found = (um(block.getDieArea().xMax() - block.getDieArea().xMin()), um(block.getDieArea().yMax() - block.getDieArea().yMin()))
+        result.check("outline of the derivative", abs(found[0] - die_width) < 0.01 and abs(found[1] - die_height) < 0.01,
+                     f"die {found[0]:.2f} x {found[1]:.2f} um, {found[0] * found[1]:.0f} um2, core {aspect:.2f}:1")
+    else:
+        result.check("outline is a 4:1 strip", 3.5 <= aspect <= 4.5, f"{core_width:.1f} x {core_height:.1f} um, {aspect:.2f}:1")
 
     srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == settings["sram_master"]]
     cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
@@ -128,8 +139,13 @@ def main():
         gap_23 = column_x[3] - column_x[2] - sram_width
         gap_middle = (column_x[1] + sram_width + column_x[2]) / 2
         gap = float(settings["column_gap"])
-        result.check("column gaps", abs(gap_12 - gap) < 1 and abs(gap_23 - gap) < 1, f"{gap_12:.2f} and {gap_23:.2f} um")
-        result.check("middle gap at the middle of the strip", abs(gap_middle - middle) < 1, f"{gap_middle:.2f} um against {middle:.2f}")
+        second_gap = float(settings.get("second_gap", gap))
+        result.check("column gaps", abs(gap_12 - gap) < 1 and abs(gap_23 - second_gap) < 1, f"{gap_12:.2f} and {gap_23:.2f} um")
+        if "middle_gap_center" in settings:
+            planned = core_x0 + float(settings["middle_gap_center"])
+            result.check("middle gap where the settings put it", abs(gap_middle - planned) < 1, f"{gap_middle:.2f} um against {planned:.2f}")
+        else:
+            result.check("middle gap at the middle of the strip", abs(gap_middle - middle) < 1, f"{gap_middle:.2f} um against {middle:.2f}")
         result.check("west region wider than the east", column_x[1] - core_x0 > core_x1 - column_x[3] - sram_width)
     channel = core_height - 2 * sram_height
     result.check("central channel", channel >= float(settings["channel_target"]), f"{channel:.2f} um")
