@@ -179,9 +179,11 @@ $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).pg.v: $(VIEW_DIR)/%: $(FINAL_DB)
 	@mkdir -p $(@D)
 	cp $(FINAL_DIR)/$* $@
 
+# A derivative's pins are held to the table in its own section of the notes.
+PIN_SECTION ?=
 $(VIEW_DIR)/$(TOP).lef: $(FINAL_DB) flow/abstract.tcl scripts/pin_antenna.py scripts/check_lef_pins.py doc/integration.rst
 	$(call run,lef,FINAL_DB=$(FINAL_DB) LEF=$@ $(OPENROAD) flow/abstract.tcl)
-	$(PYTHON) scripts/check_lef_pins.py $@ doc/integration.rst
+	$(PYTHON) scripts/check_lef_pins.py $@ doc/integration.rst $(if $(PIN_SECTION),"$(PIN_SECTION)")
 
 $(VIEW_DIR)/$(TOP)_%.spef: $(FINAL_DB) flow/views.tcl
 	$(call run,spef_$*,FINAL_DIR=$(FINAL_DIR) VIEW_DIR=$(VIEW_DIR) VIEW=spef CORNER=$* $(OPENROAD) flow/views.tcl)
@@ -395,7 +397,8 @@ short-symbol-switch-test: $(SHORT_SDF)
 # settings, release 1.2's patched RTL and its own build folder, so that
 # make compact-place, compact-final, compact-views and so on build it.
 COMPACT := $(BUILD)/compact
-COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) DERIVATIVE=compact RTL_DIR=$(SHORT)/rtl VIEWS_COMMITTED=views/compact
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) DERIVATIVE=compact RTL_DIR=$(SHORT)/rtl VIEWS_COMMITTED=views/compact \
+	PIN_SECTION="Release 1.3 outline and pins"
 
 compact-%: short-symbol-sources FORCE
 	$(COMPACT_MAKE) $*

@@ -191,3 +191,77 @@ addressing, buffer ownership at every guard, the SRAM read slack of about
 about five stages, the 569, 1,705 and 853 counts, the PRBS start, the area and
 strip size, the pin counts per edge, and the exported clocks staying low
 through a switch, and found them sound.
+
+Release 1.3 derivative
+----------------------
+
+The plan of the shorter strip (specification, section Release 1.3
+floorplan) was reviewed the same way before its first full run, by a
+reviewer who had only the requirements and the plan. Cases D1 to D5 are
+its findings. Each was folded into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The second gap's rows (x = 2,323.76 to 2,343.44 um) have no VDD
+       strap. At the 50.4 um TopMetal1 pitch the VDD straps fall at
+       2,315.4 um, over the halo, and 2,365.8 um, over column 3, and the
+       Metal1 rails and Metal5 straps there are cut at both halos, so about
+       190 row segments would float on VDD under repair buffers and decap.
+     - serious
+     - The plan relies on the grid tool's channel repair, which adds a VDD
+       TopMetal1 strap at x = 2,330.44 um over those rows, and says so. The
+       IR feed points are taken from the straps' real extents.
+     - Grid connectivity check of the grid stage and sign-off's grid, IR and
+       LVS items on the derivative.
+   * - D2
+     - The plan put the spare flops on the scan chains while saying the
+       flow was release 1.1's, where spares go in after stitching with
+       their scan inputs tied low. Both cannot hold.
+     - moderate
+     - The spares stage runs ahead of the scan stage in the derivative, each
+       spare flop's scan enable goes to ``scan_en``, and the scan stage
+       stitches it. A later change moves only its D input.
+     - Scan shift simulation through every chain of the derivative's final
+       netlist, which counts the chained spare flops.
+   * - D3
+     - The routing estimate shrank the resources by the core area (0.80),
+       but Metal2 to Metal4 are blocked over the SRAMs, whose area does not
+       change. Outside them the area falls by 0.68, so Metal2 use comes to
+       about 62%, not 50%.
+     - minor
+     - Estimate restated. Each floorplan is judged at global route.
+     - Global route congestion report of each derivative run.
+   * - D4
+     - ``tx_clk`` is 77.8 um from tap 15, not 81 um, and not nearer than in
+       run 23 (76.4 um). The transmit port's last pin lies 25 um, not 20 um,
+       short of the core's east edge.
+     - minor
+     - Figures corrected.
+     - LEF pin check against the derivative's pin table.
+   * - D5
+     - The plan had logic move from the west region into the channel. The
+       channel's units come to about 680,000 um2 with padding against
+       480,000 um2 of channel rows at the target density, so about
+       200,000 um2 moves the other way, into the west region.
+     - minor
+     - Text corrected. The estimator's and equalizer's SRAM paths are
+       checked at placement.
+     - Placement map and worst paths of each derivative run.
+
+Found sound on the plan's own numbers: the outline (3,463,339 um2) and
+region widths, the start at 66.6% and the final 58% of the rows, the west
+and east regions' room, the horizontal tracks through the channel (about
+2,055 across column 2 against about 250 east-west nets), the middle gap's
+vertical tracks and the switch cells in its rows, insertion from an own
+delay model scaled to run 23 (about 2.37 ns against 2.7 ns), the adaptation
+loop (at most 548 um a hop, sample in the tap line after 12 cycles, the
+error at the last tap in cycle 23), SRAM input hold with about two delay
+cells a live input, IR drop (0.18% expected), the pins and the spare reach.

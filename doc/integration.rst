@@ -526,3 +526,30 @@ Item                                            Figure                          
 =============================================== ================================================ ======
 Duty cycle of ``osc_a_clk`` at its pad          49.74% to 50.26%, from the switch test           23
 =============================================== ================================================ ======
+
+Release 1.3 outline and pins
+----------------------------
+
+Release 1.3 is release 1.2's function in a strip a fifth shorter, for a
+chip that places another block east of ours. The die is 3,307.68 um by
+1,047.06 um (3,463,339 um2, 80% of release 1.1's), and the core 3,288.48 um
+by 1,024.38 um with release 1.1's margins. The height, the pin sizes,
+layers, pitch and order, and the west and east groups are those of release
+1.1. The receive port moved west with the shorter west region, the clocks
+with the middle gap, and the transmit port with the east end. Release 1.3's
+LEF and timing models are in ``views/compact``, and
+``scripts/check_lef_pins.py`` holds its LEF to this table.
+
+====== ========== ====== ======== ======== ===== ==========================================================
+Edge   Place      Layer  First    Last     Pitch Pins, in order along the edge
+====== ========== ====== ======== ======== ===== ==========================================================
+north  west end   Metal2 169.44   303.84   4.8   ``rx_clk``, ``rx_valid``, ``rx_sym_start``, ``rx_guard[1:0]``,
+                                                 ``rx_i[11:0]`` interleaved with ``rx_q[11:0]``
+north  middle     Metal2 1484.16  1493.76  4.8   ``osc_a_clk``, ``osc_b_clk``, ``scan_clk``
+south  east end   Metal2 3148.32  3273.12  4.8   ``tx_sym_start``, ``tx_valid``, ``tx_i[11:0]`` interleaved with ``tx_q[11:0]``,
+                                                 ``tx_clk``
+west   centred    Metal3 326.34   716.94   4.2   ``scan_in[7:0]``, ``scan_en``, ``scan_mode``, ``core_rst_n``, ``apb_pslverr``,
+                                                 ``apb_pready``, ``apb_prdata[31:0]``, ``apb_pwdata[31:0]``, ``apb_paddr[11:0]``,
+                                                 ``apb_pwrite``, ``apb_penable``, ``apb_psel``, ``apb_presetn``, ``pclk``
+east   centred    Metal3 506.94   536.34   4.2   ``scan_out[7:0]``
+====== ========== ====== ======== ======== ===== ==========================================================

@@ -2,7 +2,9 @@
 """Holds the block's LEF abstract to the pin table of the integration notes,
 and checks that every signal pin carries the antenna figures the chip needs.
 
-Usage: check_lef_pins.py LEF RST
+Usage: check_lef_pins.py LEF RST [SECTION]
+The pin table is the first one in the notes, or the first one after the
+title SECTION.
 """
 
 import re
@@ -74,9 +76,12 @@ def expand(item):
     return ["%s[%d]" % (base, bit) for bit in range(first, last + step, step)]
 
 
-def read_table(path):
+def read_table(path, section=None):
     lines = open(path).read().splitlines()
-    start = next(i for i, line in enumerate(lines) if TABLE_HEADER in line)
+    first = 0
+    if section:
+        first = lines.index(section)
+    start = next(i for i, line in enumerate(lines) if i > first and TABLE_HEADER in line)
     border = lines[start - 1]
     columns = [match.span() for match in re.finditer(r"=+", border)]
     rows = []
@@ -109,8 +114,9 @@ def on_edge(rect, edge, width, height):
 
 def main():
     lef_path, rst_path = sys.argv[1:3]
+    section = sys.argv[3] if len(sys.argv) > 3 else None
     width, height, pins = read_lef(lef_path)
-    table = read_table(rst_path)
+    table = read_table(rst_path, section)
     failures = []
 
     signal = [pin for pin in pins if pin["use"] not in ("POWER", "GROUND")]

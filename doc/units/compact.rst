@@ -67,7 +67,7 @@ West         9.60 to 664.80         logic, receive port, APB and test ports
 Column 1     664.80 to 1,449.28     ``u_rxbuf0`` (north), ``u_rxbuf1`` (south)
 Middle gap   1,449.28 to 1,529.28   clock ports, clock switch and root
 Column 2     1,529.28 to 2,313.76   ``u_pilots`` (north), ``u_weights`` (south)
-Second gap   2,313.76 to 2,353.44   SRAM halos only
+Second gap   2,313.76 to 2,353.44   SRAM halos, rows for repair buffers
 Column 3     2,353.44 to 3,137.92   ``u_txbuf0`` (north), ``u_txbuf1`` (south)
 East         3,137.92 to 3,298.08   logic, transmit port, scan outputs
 ============ ====================== ===============================================
@@ -90,8 +90,13 @@ Rows outside the SRAMs and their keep-outs cover 1,648,064 um2, against
 hold and repair included), so the same netlist would fill 58% of the rows,
 against 39% in run 23. Global placement keeps run 23's target density of
 0.62, which is above that. The west region loses the most, from 1.25 to
-0.67 mm2, and the placer moves what no longer fits there into the channel
-under column 1.
+0.67 mm2, but the units of the channel lose more. The two transforms,
+the estimator, the equalizer and the scheduler come to about 35,000 cells,
+some 680,000 um2 with the placer's padding, where the channel's rows hold
+about 480,000 um2 at the target density. So about 200,000 um2 of channel
+logic moves into the west region, beside the canceller and framer, and the
+estimator and equalizer spread beyond column 2. Their SRAM paths are
+checked at placement.
 
 Through the central channel the horizontal layers give 836 tracks each over
 its 351.46 um. Metal3 keeps half of them after the global router's
@@ -99,16 +104,19 @@ reduction (418) and Metal5 85% less the straps' 21% (561), about 980 in
 all. Over an SRAM only Metal5 is free, about 540 tracks. Each 100 um of
 width gives 73 vertical tracks on Metal2 and 177 on Metal4. The demand
 per unit of length is that of run 23, whose global route used 42% of Metal2
-and 37% of Metal3 with no overflow. The resources shrink with the area by
-a fifth, so we expect about 50% on Metal2 and 45% on Metal3, and judge
-each floorplan at global route by the congestion report and the overflow.
+and 37% of Metal3 with no overflow. Metal2 to Metal4 are blocked over the
+SRAMs, whose area does not change, so the resources shrink with the area
+outside them, by a factor of 0.68, while the vertical wire stays as long as
+before. We expect about 62% on Metal2 and 44% on Metal3, and judge each
+floorplan at global route by the congestion report and the overflow.
 
 Keep-outs
 ---------
 
 As in run 23. Rows stop 10 um short of each macro's sides and 20 um short of
 its pin edge, and soft blockages cover both gaps beside the SRAMs. The
-second gap's rows (19.7 um wide) are then only for repair buffers.
+second gap's rows (19.7 um wide) are then only for repair buffers and
+decap.
 
 Pins
 ----
@@ -116,7 +124,7 @@ Pins
 The same pin table as run 23, with each group moved with its edge or its
 gap. The receive port starts two middle-gap widths (160 um) east of the
 core's west edge, the clocks are centred on the middle gap, and the
-transmit port ends 20 um short of the core's east edge. The west and east
+transmit port's last pin centre lies 25 um short of the core's east edge. The west and east
 groups keep their places, since the height is unchanged.
 
 =============== ====== ======= ===================== ==========================
@@ -144,8 +152,8 @@ west and 987 um east, against 1,029 um each way in run 23. The longer east
 wire is still shorter than run 23's, so the latest arrival should not
 exceed run 23's 2.405 ns, and the level-by-level balancing evens out the
 shorter west side with pad pairs. ``rx_clk`` leaves at x = 169.44 um, 57 um
-from tap 0, and ``tx_clk`` at x = 3,273.12 um, 81 um from tap 15, both
-nearer their taps than in run 23. The limits stay 2.7 ns of insertion,
+from tap 0, and ``tx_clk`` at x = 3,273.12 um, 78 um from tap 15, where
+run 23 had 76 um. The limits stay 2.7 ns of insertion,
 0.6 ns of skew and 40 ps of rise and fall difference.
 
 Adaptation loop
@@ -168,7 +176,14 @@ the same metal per unit area. The TopMetal1 straps keep their 50.4 um pitch
 and offset, which gives 65 straps of each net across the shorter core,
 where run 23 had 82 and 81. The chip's TopMetal2 straps are assumed at the
 same heights as for run 23, so each TopMetal1 strap still has five feed
-points. The current is about that of run 23 (40.3 mW) on 80% of the feed
+points. The second gap's rows lie between VDD straps, since the 50.4 um
+pitch puts one VSS strap over them (x = 2,340.6 um) and the VDD straps at
+2,315.4 um, over the halo, and 2,365.8 um, over column 3. The Metal1 rails
+and Metal5 straps there are cut at both halos, so only TopMetal1 could join
+them to VDD. The grid tool's channel repair adds a VDD TopMetal1 strap at
+x = 2,330.44 um over those rows, in two pieces beside the SRAMs, and the
+grid stage's connectivity check covers it. That strap is part of the supply
+pins like the others. The current is about that of run 23 (40.3 mW) on 80% of the feed
 points, so the drop should grow by about a quarter, from 0.14% to under
 0.2%, against the specification's 3%.
 
@@ -178,8 +193,13 @@ Spare cells and decap
 The spare grid keeps its pitch of 140 x 146.3 um, so every logic cell stays
 within about 100 um of a cluster and the stage still stops at 105 um. The
 grid is 24 x 7 squares over the shorter core. Since logic now fills every
-region, we expect about 100 clusters, against 125 in run 23. The spare
-flops are on the scan chains in this release.
+region, we expect about 100 clusters, against 125 in run 23. In this release the spares stage runs ahead of the scan stage, and each
+spare flop's scan enable is on ``scan_en`` with its scan input left to the
+scan stage, so the chains take the spare flops like any other register of
+the core clock's root branch. Its D input stays tied low. A later
+metal-only change that takes a spare flop moves only its D input and
+leaves it on its chain, so the flop it adds is tested by scan without
+restitching.
 
 Decap fills every free site before the detailed route, as in run 23. The
 rows hold about 685,000 um2 of free sites after placement, against about
