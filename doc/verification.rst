@@ -808,6 +808,9 @@ every offset of the sweep      ``make switch-sweep``              a 150 s time l
 spares tied, clocked, reset    ``scripts/spare_report.tcl`` in    a copy with one NAND input cut and one
 and kept from repair           ``make signoff``                   flop clocked from the reset net, and run
                                                                   22's database, which has no spares
+spare cells a change used      ``scripts/spare_report.tcl`` with  run 24 with ``spare_west_02_flop`` left off
+drive loads, the rest stay     release 1.2's list of used cells   the list, and the list on run 23, where no
+ready                                                             listed cell drives a load
 every logic cell within        ``flow/spares.tcl``, spare stage   a trial placement measured at the flop
 105 um of a spare cluster                                         instead of the cluster centre, 119.0 um
 decap present and counted      ``scripts/decap_report.tcl`` in    run 22's database, which has no decap

@@ -1,6 +1,6 @@
 # Spare cells of a database by function and region, and whether each is
 # still ready for a metal-only change
-# Usage: INPUT_DB=... openroad -exit scripts/spare_report.tcl
+# Usage: INPUT_DB=... [USED_SPARES=FILE] openroad -exit scripts/spare_report.tcl
 source flow/settings.tcl
 read_lef $tech_lef
 read_lef $cell_lef
@@ -34,6 +34,44 @@ proc fed_from {net target} {
     return 1
 }
 
+proc tied {net} {
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq [lindex $::tie_low 0]}]
+}
+
+# Used cells
+# A metal-only change names the spare cells it connected, one a line. Each
+# must be a spare gate or flop whose inputs are all connected and which
+# drives a load, and the report fails on any line it cannot read.
+array set used {}
+set used_file ""
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    set used_file $::env(USED_SPARES)
+    if {[catch {open $used_file} handle]} {
+        fail "$used_file cannot be read"
+    } else {
+        set number 0
+        foreach line [split [read $handle] \n] {
+            incr number
+            set line [string trim $line]
+            if {$line eq "" || [string index $line 0] eq "#"} {
+                continue
+            }
+            if {![regexp {^[A-Za-z_][A-Za-z0-9_]*$} $line]} {
+                fail "$used_file line $number not read: $line"
+            } elseif {[info exists used($line)]} {
+                fail "$used_file lists $line twice"
+            } else {
+                set used($line) 0
+            }
+        }
+        close $handle
+        if {![array size used]} {
+            fail "$used_file lists no cell"
+        }
+    }
+}
+
 set root_net [[[$block findInst u_clock_switch.u_root] findITerm Y] getNet]
 set reset_net [$block findNet core_reset_n]
 if {$reset_net eq "NULL"} {
@@ -62,6 +100,33 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED FIXED}} {
         fail "$name is not placed"
     }
+    if {[$master findMTerm CLK] eq "NULL" && ![$inst isDoNotTouch]} {
+        fail "$name is not kept from repair"
+    }
+    if {[info exists used($name)]} {
+        if {$function eq "tie"} {
+            continue
+        }
+        set used($name) 1
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    set loaded 1
+                }
+            } elseif {$net eq "NULL"} {
+                fail "$name/[[$iterm getMTerm] getName] is open"
+            }
+        }
+        if {!$loaded} {
+            fail "$name is listed as used but drives nothing"
+        }
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
@@ -88,15 +153,14 @@ foreach inst [$block getInsts] {
             if {![fed_from $net $reset_net]} {
                 fail "$name/RESET_B is not on the synchronized core reset"
             }
-        } else {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [lindex $tie_low 0]} {
-                fail "$name/$pin is not tied"
-            }
+        } elseif {![tied $net]} {
+            fail "$name/$pin is not tied"
         }
     }
-    if {[$master findMTerm CLK] eq "NULL" && ![$inst isDoNotTouch]} {
-        fail "$name is not kept from repair"
+}
+foreach name [lsort [array names used]] {
+    if {!$used($name)} {
+        fail "$name is listed as used but is not a spare gate or flop"
     }
 }
 
@@ -114,6 +178,9 @@ foreach function $functions {
     incr total $row
 }
 puts [format "%d spare cells, %.0f um2" $total $area]
+if {$used_file ne ""} {
+    puts "[array size used] used by a change, as $used_file lists"
+}
 if {$total == 0} {
     fail "no spare cells"
 }
