@@ -811,6 +811,11 @@ and kept from repair           ``make signoff``                   flop clocked f
 spare cells a change used      ``scripts/spare_report.tcl`` with  run 24 with ``spare_west_02_flop`` left off
 drive loads, the rest stay     release 1.2's list of used cells   the list, and the list on run 23, where no
 ready                                                             listed cell drives a load
+spare flops on the scan chains ``scripts/spare_report.tcl`` with  a copy of run 23's spare stage with three
+with ``D`` tied, for a         ``spare_flops_on_chains`` set      spare flops put on chains, run without the
+derivative                                                        setting, and with it once one flop's ``D``
+                                                                  was left untied and once its ``Q`` drove a
+                                                                  logic pin
 every logic cell within        ``flow/spares.tcl``, spare stage   a trial placement measured at the flop
 105 um of a spare cluster                                         instead of the cluster centre, 119.0 um
 decap present and counted      ``scripts/decap_report.tcl`` in    run 22's database, which has no decap
