@@ -820,6 +820,9 @@ every logic cell within        ``flow/spares.tcl``, spare stage   a trial placem
 105 um of a spare cluster                                         instead of the cluster centre, 119.0 um
 decap present and counted      ``scripts/decap_report.tcl`` in    run 22's database, which has no decap
                                ``make signoff``
+GDS stage stopped by an empty  ``scripts/stream_gds.py``, GDS     run 23's DEF streamed without the SRAM's
+or orphan cell                 stage of ``make final`` and        GDS and with no GDS at all, each with exit
+                               ``make short-symbol``              status 1 where run 23's script gave 0
 antenna figures on every       ``scripts/check_lef_pins.py``,     a copy of the LEF without ``rx_valid``'s
 signal pin of the LEF          ``make views``                     antenna lines
 SHORT_SYMBOL mutants caught    ``tests/short_symbol/run``,        the unpatched RTL as mutant 0

@@ -4,6 +4,7 @@
 # The LEF paths are given whole, because the technology file would look for
 # them beside the DEF, and a DEF read without them loses its vias.
 import os
+import sys
 
 import pya
 
@@ -34,7 +35,10 @@ result.dbu = layout.dbu
 result.create_cell(top_name).copy_tree(layout.cell(top_name))
 empty = [cell.name for cell in result.each_cell() if cell.is_empty() and not cell.name.startswith("RM_IHPSG13_1P_BITKIT")]
 orphans = [cell.name for cell in result.each_cell() if cell.name != top_name and cell.parent_cells() == 0]
+# KLayout's Python returns status 0 for SystemExit with a message, so the
+# reason goes to stderr and the status is given as a number.
 if empty or orphans:
-    raise SystemExit(f"empty cells {empty[:5]}, orphan cells {orphans[:5]}")
+    print(f"empty cells {empty[:5]}, orphan cells {orphans[:5]}", file=sys.stderr)
+    sys.exit(1)
 result.write(out)
 print(f"{out}: {sum(1 for _ in result.each_cell())} cells")
