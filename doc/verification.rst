@@ -808,10 +808,21 @@ every offset of the sweep      ``make switch-sweep``              a 150 s time l
 spares tied, clocked, reset    ``scripts/spare_report.tcl`` in    a copy with one NAND input cut and one
 and kept from repair           ``make signoff``                   flop clocked from the reset net, and run
                                                                   22's database, which has no spares
+spare cells a change used      ``scripts/spare_report.tcl`` with  run 24 with ``spare_west_02_flop`` left off
+drive loads, the rest stay     release 1.2's list of used cells   the list, and the list on run 23, where no
+ready                                                             listed cell drives a load
+spare flops on the scan chains ``scripts/spare_report.tcl`` with  a copy of run 23's spare stage with three
+with ``D`` tied, for a         ``spare_flops_on_chains`` set      spare flops put on chains, run without the
+derivative                                                        setting, and with it once one flop's ``D``
+                                                                  was left untied and once its ``Q`` drove a
+                                                                  logic pin
 every logic cell within        ``flow/spares.tcl``, spare stage   a trial placement measured at the flop
 105 um of a spare cluster                                         instead of the cluster centre, 119.0 um
 decap present and counted      ``scripts/decap_report.tcl`` in    run 22's database, which has no decap
                                ``make signoff``
+GDS stage stopped by an empty  ``scripts/stream_gds.py``, GDS     run 23's DEF streamed without the SRAM's
+or orphan cell                 stage of ``make final`` and        GDS and with no GDS at all, each with exit
+                               ``make short-symbol``              status 1 where run 23's script gave 0
 antenna figures on every       ``scripts/check_lef_pins.py``,     a copy of the LEF without ``rx_valid``'s
 signal pin of the LEF          ``make views``                     antenna lines
 SHORT_SYMBOL mutants caught    ``tests/short_symbol/run``,        the unpatched RTL as mutant 0
