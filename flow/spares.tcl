@@ -102,6 +102,36 @@ foreach key [lsort -dictionary [array names square]] {
     lappend sites [list $x $y]
 }
 
+# Spare flops on the chains
+# Where the setting asks for it, a spare flop takes the scan enable of its
+# nearest register, a leaf of the buffered scan_en tree, and its scan input is
+# left open for the scan stage, which must then come after this one.
+set chained [expr {[info exists spare_flops_on_chains] && $spare_flops_on_chains}]
+set enables {}
+if {$chained} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+            continue
+        }
+        if {[[$inst findITerm SCD] getNet] ne "NULL"} {
+            error "[$inst getName] is already on a chain, so the spare flops would be left off"
+        }
+        lappend enables [list {*}[center $inst] [[$inst findITerm SCE] getNet]]
+    }
+}
+proc nearest_enable {x y} {
+    set best ""
+    foreach entry $::enables {
+        lassign $entry register_x register_y net
+        set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $net
+        }
+    }
+    return $nearest
+}
+
 # Clusters
 # Every input is tied low through the cluster's own tie cells, at most eight
 # pins a tie, and every output is left open. A flop takes the core clock at
@@ -147,6 +177,18 @@ foreach site [lsort -real -index 0 $sites] {
                 }
                 RESET_B {
                     $pin connect $reset_net
+                }
+                SCE {
+                    if {$chained} {
+                        $pin connect [nearest_enable $x $y]
+                    } else {
+                        lappend tied $pin
+                    }
+                }
+                SCD {
+                    if {!$chained} {
+                        lappend tied $pin
+                    }
                 }
                 default {
                     lappend tied $pin
