@@ -103,9 +103,10 @@ foreach key [lsort -dictionary [array names square]] {
 }
 
 # Spare flops on the chains
-# Where the setting asks for it, a spare flop takes the scan enable of its
-# nearest register, a leaf of the buffered scan_en tree, and its scan input is
-# left open for the scan stage, which must then come after this one.
+# Where the setting asks for it, a spare flop takes the scan enable of the
+# nearest register whose enable net is still under the kit's fanout limit of
+# 8, a leaf of the buffered scan_en tree. Its scan input is left open for the
+# scan stage, which must then come after this one.
 set chained [expr {[info exists spare_flops_on_chains] && $spare_flops_on_chains}]
 set enables {}
 if {$chained} {
@@ -120,16 +121,18 @@ if {$chained} {
     }
 }
 proc nearest_enable {x y} {
-    set best ""
+    set candidates {}
     foreach entry $::enables {
         lassign $entry register_x register_y net
-        set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-            set nearest $net
+        lappend candidates [list [expr {abs($register_x - $x) + abs($register_y - $y)}] $net]
+    }
+    foreach candidate [lsort -real -index 0 $candidates] {
+        set net [lindex $candidate 1]
+        if {[llength [$net getITerms]] <= 8} {
+            return $net
         }
     }
-    return $nearest
+    error "no scan enable net has a load to spare"
 }
 
 # Clusters
