@@ -41,6 +41,9 @@ ECO_DB := $(BUILD)/eco/$(TOP).odb
 FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/$(TOP).odb
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+SCAN_INPUT_DB ?= $(PLACE_DB)
+SPARES_INPUT_DB ?= $(SCAN_DB)
+CTS_INPUT_DB ?= $(SPARE_DB)
 CORNERS := slow typ fast
 MODES := func8 func7 shift
 VIEW_DIR := $(BUILD)/views
@@ -98,14 +101,14 @@ $(HASHES)/pdn: $(FLOORPLAN_DB) FORCE
 $(HASHES)/place: $(PDN_DB) FORCE
 	$(call hash,sha256sum $(PDN_DB) flow/place.tcl constraints/*.sdc; $(call settings,Placement); openroad -version)
 
-$(HASHES)/scan: $(PLACE_DB) FORCE
-	$(call hash,sha256sum $(PLACE_DB) $(wildcard flow/scan.tcl); openroad -version)
+$(HASHES)/scan: $(SCAN_INPUT_DB) FORCE
+	$(call hash,sha256sum $(SCAN_INPUT_DB) $(wildcard flow/scan.tcl); openroad -version)
 
-$(HASHES)/spares: $(SCAN_DB) FORCE
-	$(call hash,sha256sum $(SCAN_DB) flow/spares.tcl; $(call settings,Spare cells); openroad -version)
+$(HASHES)/spares: $(SPARES_INPUT_DB) FORCE
+	$(call hash,sha256sum $(SPARES_INPUT_DB) flow/spares.tcl; $(call settings,Spare cells); openroad -version)
 
-$(HASHES)/cts: $(SPARE_DB) FORCE
-	$(call hash,sha256sum $(SPARE_DB) flow/cts.tcl flow/delay_chain.tcl constraints/*.sdc; $(call settings,Clock tree); openroad -version)
+$(HASHES)/cts: $(CTS_INPUT_DB) FORCE
+	$(call hash,sha256sum $(CTS_INPUT_DB) flow/cts.tcl flow/delay_chain.tcl constraints/*.sdc; $(call settings,Clock tree); openroad -version)
 
 $(HASHES)/hold: $(CTS_DB) FORCE
 	$(call hash,sha256sum $(CTS_DB) flow/hold.tcl flow/delay_chain.tcl constraints/shift.sdc; $(call settings,Clock tree); openroad -version)
@@ -136,14 +139,14 @@ $(PLACE_DB): $(HASHES)/place
 	@cat $(@D)/reports/worst_slack.rpt
 
 $(SCAN_DB): $(HASHES)/scan
-	$(call run,scan,PLACE_DB=$(PLACE_DB) OUT_DIR=$(@D) $(OPENROAD) flow/scan.tcl)
+	$(call run,scan,PLACE_DB=$(SCAN_INPUT_DB) OUT_DIR=$(@D) $(OPENROAD) flow/scan.tcl)
 
 $(SPARE_DB): $(HASHES)/spares
-	$(call run,spares,SCAN_DB=$(SCAN_DB) OUT_DIR=$(@D) REPORT_DIR=$(@D)/reports $(OPENROAD) flow/spares.tcl)
+	$(call run,spares,SCAN_DB=$(SPARES_INPUT_DB) OUT_DIR=$(@D) REPORT_DIR=$(@D)/reports $(OPENROAD) flow/spares.tcl)
 	@cat $(@D)/reports/spares.rpt
 
 $(CTS_DB): $(HASHES)/cts
-	$(call run,cts,INPUT_DB=$(SPARE_DB) OUT_DIR=$(@D) REPORT_DIR=$(@D)/reports $(OPENROAD) flow/cts.tcl)
+	$(call run,cts,INPUT_DB=$(CTS_INPUT_DB) OUT_DIR=$(@D) REPORT_DIR=$(@D)/reports $(OPENROAD) flow/cts.tcl)
 	@cat $(@D)/reports/worst_slack.rpt
 
 $(HOLD_DB): $(HASHES)/hold
@@ -396,9 +399,12 @@ short-symbol-switch-test: $(SHORT_SDF)
 # stage above runs again in a make of its own, with the derivative's
 # settings, release 1.2's patched RTL and its own build folder, so that
 # make compact-place, compact-final, compact-views and so on build it.
+# Its spare cells are added ahead of scan, so that the spare flops are
+# stitched into the chains like any other register.
 COMPACT := $(BUILD)/compact
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) DERIVATIVE=compact RTL_DIR=$(SHORT)/rtl VIEWS_COMMITTED=views/compact \
-	PIN_SECTION="Release 1.3 outline and pins"
+	PIN_SECTION="Release 1.3 outline and pins" \
+	SPARES_INPUT_DB=$(COMPACT)/place/$(TOP).odb SCAN_INPUT_DB=$(COMPACT)/spares/$(TOP).odb CTS_INPUT_DB=$(COMPACT)/scan/$(TOP).odb
 
 compact-%: short-symbol-sources FORCE
 	$(COMPACT_MAKE) $*

@@ -8,3 +8,7 @@ set column_gap 80.0
 set second_gap 40.0
 set middle_gap_center 1479.52
 set transmit_inset 20.0
+# Spare cells
+# The spare flops join the scan chains, so that a flop taken by a metal-only
+# change is tested by scan. The spare cells are then added ahead of scan.
+set spare_flops_on_chains 1
