@@ -260,37 +260,59 @@ switch-sweep: $(SWITCH_SDF)
 	@BUILD=$(BUILD) $(PYTHON) tests/switch/sweep --jobs $(SWEEP_JOBS) $(if $(SWEEP_OFFSETS),--offsets $(SWEEP_OFFSETS)) \
 		| tee $(BUILD)/switch/sweep.log
 
-# Sign-off of release 1.1 (run 23) and release 1.2 (its metal-only change)
-# Every view, clock report and own script runs first, then both sign-off
-# runs at once, with the four switch simulations beside them. Run 23's
-# figures in runs/signoff.csv stay those of its own recorded run, since its
-# layout is frozen, and only release 1.2's run records.
-SIGNOFF_CORES ?= 6
+# Sign-off of releases 1.1 (run 23), 1.2 (its metal-only change) and 1.3
+# (the compact derivative)
+# Every layout and view is built first, then the clock reports and own
+# scripts run on each, then the three sign-off runs at once, with the six
+# switch simulations beside them. The figures of runs 23 and 24 in
+# runs/signoff.csv stay those of their own recorded runs, since their
+# layouts are frozen, and only release 1.3's run records.
+SIGNOFF_CORES ?= 4
 signoff:
 	@status=0; \
 	$(MAKE) final views short-symbol short-symbol-views $(SHORT_NETLIST) || exit 1; \
-	mkdir -p $(BUILD)/switch $(SHORT)/switch; \
+	$(MAKE) compact-final compact-views || exit 1; \
+	mkdir -p $(BUILD)/switch $(SHORT)/switch $(COMPACT)/switch; \
 	$(MAKE) switch-test > $(BUILD)/switch/make.log 2>&1 & switch=$$!; \
 	$(MAKE) short-symbol-switch-test > $(SHORT)/switch/make.log 2>&1 & short_switch=$$!; \
+	$(MAKE) compact-switch-test > $(COMPACT)/switch/make.log 2>&1 & compact_switch=$$!; \
 	$(MAKE) clocks-route || status=1; \
 	$(MAKE) short-symbol-clocks || status=1; \
+	$(MAKE) compact-clocks-route || status=1; \
 	tests/fourstate/run || status=1; \
+	RTL_DIR=$(SHORT)/rtl tests/fourstate/run || status=1; \
 	tests/proofs/run || status=1; \
 	tests/shift_gates/run || status=1; \
 	openroad -python -exit scripts/check_floorplan.py $(PLACE_DB) || status=1; \
-	INPUT_DB=$(FINAL_DB) $(OPENROAD) scripts/spare_report.tcl > $(FINAL_DIR)/spares.rpt 2>&1 || status=1; \
-	tail -12 $(FINAL_DIR)/spares.rpt; \
+	DERIVATIVE_SETTINGS=flow/compact/settings.tcl openroad -python -exit scripts/check_floorplan.py $(COMPACT)/place/$(TOP).odb || status=1; \
+	for layout in $(FINAL_DIR) $(SHORT_FINAL_DIR) $(COMPACT)/final; do \
+		case $$layout in \
+			$(SHORT_FINAL_DIR)) export USED_SPARES=eco/short_symbol/used_spares.txt; unset DERIVATIVE_SETTINGS ;; \
+			$(COMPACT)/final) export DERIVATIVE_SETTINGS=flow/compact/settings.tcl; unset USED_SPARES ;; \
+			*) unset USED_SPARES DERIVATIVE_SETTINGS ;; \
+		esac; \
+		INPUT_DB=$$layout/$(TOP).odb $(OPENROAD) scripts/spare_report.tcl > $$layout/spares.rpt 2>&1 || status=1; \
+		tail -12 $$layout/spares.rpt; \
+	done; \
+	unset USED_SPARES DERIVATIVE_SETTINGS; \
 	INPUT_DB=$(FINAL_DB) $(OPENROAD) scripts/decap_report.tcl > $(FINAL_DIR)/decap.rpt 2>&1 || status=1; \
 	grep -A30 "^cell " $(FINAL_DIR)/decap.rpt || tail -5 $(FINAL_DIR)/decap.rpt; \
+	DERIVATIVE_SETTINGS=flow/compact/settings.tcl INPUT_DB=$(COMPACT)/final/$(TOP).odb $(OPENROAD) scripts/decap_report.tcl > $(COMPACT)/final/decap.rpt 2>&1 || status=1; \
+	grep -A30 "^cell " $(COMPACT)/final/decap.rpt || tail -5 $(COMPACT)/final/decap.rpt; \
 	tests/scan/run $(FINAL_DIR)/$(TOP).v $(BUILD)/scan/chains.txt || status=1; \
 	tests/scan/run $(SHORT_FINAL_DIR)/$(TOP).v $(BUILD)/scan/chains.txt || status=1; \
-	signoff run signoff/$(TOP)_short_symbol.toml -j $(SIGNOFF_CORES) --record --out $(SHORT)/signoff > $(SHORT)/signoff.log 2>&1 & short_signoff=$$!; \
+	tests/scan/run $(COMPACT)/final/$(TOP).v $(COMPACT)/scan/chains.txt || status=1; \
+	signoff run signoff/$(TOP)_compact.toml -j $(SIGNOFF_CORES) --record --out $(COMPACT)/signoff > $(COMPACT)/signoff.log 2>&1 & compact_signoff=$$!; \
+	signoff run signoff/$(TOP)_short_symbol.toml -j $(SIGNOFF_CORES) --out $(SHORT)/signoff > $(SHORT)/signoff.log 2>&1 & short_signoff=$$!; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff || status=1; \
 	wait $$short_signoff || status=1; \
 	cat $(SHORT)/signoff.log; \
+	wait $$compact_signoff || status=1; \
+	cat $(COMPACT)/signoff.log; \
 	wait $$switch || status=1; \
 	wait $$short_switch || status=1; \
-	cat $(BUILD)/switch/make.log $(SHORT)/switch/make.log; \
+	wait $$compact_switch || status=1; \
+	cat $(BUILD)/switch/make.log $(SHORT)/switch/make.log $(COMPACT)/switch/make.log; \
 	exit $$status
 
 # Release 1.2: STATUS.SHORT_SYMBOL as a metal-only change on run 23
