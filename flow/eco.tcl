@@ -55,6 +55,15 @@ estimate_parasitics -placement
 # Shift hold between clock domains
 repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent 2
 
+# Antennas
+# Diodes go in on the detailed wires before anything is routed again, so
+# that one incremental global route covers them and the hold cells. In run
+# 25 a second incremental route for the diodes left three nets of the first
+# without guides, and the detailed router left them open.
+if {$antenna_nets > 0} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+}
+
 # Legalize the new and resized cells only
 set moved {}
 set locked {}
@@ -148,6 +157,8 @@ proc cell_names {} {
 global_route -start_incremental
 puts "eco: [free_wires $moved] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+filler_placement [concat $decap_cells $fill_cells]
+global_connect
 
 # Antennas
 # Diodes go in beside pins too, so their neighbours' wires go as well.
@@ -200,7 +211,6 @@ proc route_details {} {
     }
     error "detailed route stopped three times on DRT-1231"
 }
-antenna_diodes
 set_routing_layers -signal $detail_min_layer-$max_routing_layer -clock $cts_min_layer-$max_routing_layer
 route_details
 

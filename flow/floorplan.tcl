@@ -127,7 +127,8 @@ set switch_cells {
     u_clock_switch.u_clock_a_mux.u_cell -12.0 2
     u_clock_switch.u_clock_b_mux.u_cell -12.0 1
 }
-foreach {name offset row} $switch_cells {
+proc place_switch_cell {name offset row} {
+    global block switch_x switch_row core_y0 row_height dbu
     if {[$block findInst $name] eq "NULL"} {
         error "clock switch cell $name not found"
     }
@@ -139,6 +140,18 @@ foreach {name offset row} $switch_cells {
         }
     }
     place_inst -name $name -location [list [expr {$switch_x + $offset}] $y] -orientation $orientation -status FIRM
+}
+foreach {name offset row} $switch_cells {
+    place_switch_cell $name $offset $row
+}
+
+# A derivative may also fix the switch's own registers in the rows below,
+# so that the gate enables they drive stay short. Repair passes over those
+# nets, because every mode holds the enables by case analysis.
+if {[info exists switch_registers]} {
+    foreach {name offset row} $switch_registers {
+        place_switch_cell $name $offset $row
+    }
 }
 
 # Soft blockages fill the gaps between the columns beside the SRAMs, so that
