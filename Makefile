@@ -401,21 +401,38 @@ compact-%: short-symbol-sources FORCE
 	$(COMPACT_MAKE) $*
 
 # Continuous integration
-# Every step runs even when an earlier one fails, so that one landing shows
-# all that is wrong. The target fails if any step failed.
+# The parts run in three lines side by side, each part with its own log in
+# build/ci. Every part runs even when an earlier one fails, so that one
+# landing shows all that is wrong, and the target fails if any part failed.
+# The lines share the 15 cores: 8 for the flow, whose OpenROAD runs take 8
+# threads, 4 for our own tests, whose SHORT_SYMBOL mutants take 4, and 3 for
+# the sign-off runs. Release 1.1 and release 1.3 are placed one after the
+# other, since two OpenROAD runs at once would take 16 threads, and both
+# early sign-off runs then go side by side.
+CI := $(BUILD)/ci
+CI_PART := scripts/ci_part run $(CI)
+CI_CHECKS := lock,design,bench,coverage,mutants
+CI_PARTS := short-symbol-sources place compact-place early floorplan compact-early compact-floorplan \
+	fourstate proofs shift-gates short-symbol-mutants signoff short-symbol-signoff
+
 ci:
-	@status=0; \
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci || status=1; \
-	$(MAKE) short-symbol-sources || status=1; \
-	signoff run signoff/$(TOP)_short_symbol.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-short-symbol || status=1; \
-	BUILD=$(BUILD) tests/short_symbol/run || status=1; \
-	tests/fourstate/run || status=1; \
-	tests/proofs/run || status=1; \
-	tests/shift_gates/run || status=1; \
-	$(MAKE) place || status=1; \
-	signoff run signoff/$(TOP).toml --early $(PLACE_DB) --out $(BUILD)/signoff-early || status=1; \
-	openroad -python -exit scripts/check_floorplan.py $(PLACE_DB) || status=1; \
-	exit $$status
+	@rm -rf $(CI)
+	@$(CI_PART) short-symbol-sources "$(MAKE) short-symbol-sources"
+	@{ $(CI_PART) place "$(MAKE) place"; \
+		$(CI_PART) compact-place "$(MAKE) compact-place"; \
+		{ $(CI_PART) early "signoff run signoff/$(TOP).toml --early $(PLACE_DB) -j 2 --out $(BUILD)/signoff-early"; \
+			$(CI_PART) floorplan "openroad -python -exit scripts/check_floorplan.py $(PLACE_DB)"; } & \
+		$(CI_PART) compact-early "signoff run signoff/$(TOP)_compact.toml --early $(COMPACT)/place/$(TOP).odb -j 2 --out $(BUILD)/signoff-early-compact"; \
+		$(CI_PART) compact-floorplan "DERIVATIVE_SETTINGS=flow/compact/settings.tcl openroad -python -exit scripts/check_floorplan.py $(COMPACT)/place/$(TOP).odb"; \
+		wait; } & \
+	{ $(CI_PART) fourstate tests/fourstate/run; \
+		$(CI_PART) proofs tests/proofs/run; \
+		$(CI_PART) shift-gates tests/shift_gates/run; \
+		$(CI_PART) short-symbol-mutants "BUILD=$(BUILD) tests/short_symbol/run"; } & \
+	{ $(CI_PART) signoff "signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j 3 --out $(BUILD)/signoff-ci"; \
+		$(CI_PART) short-symbol-signoff "signoff run signoff/$(TOP)_short_symbol.toml --only $(CI_CHECKS) -j 3 --out $(BUILD)/signoff-ci-short-symbol"; } & \
+	wait
+	@scripts/ci_part summary $(CI) $(CI_PARTS)
 
 # Unit benches and test cases
 unit:
