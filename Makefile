@@ -402,13 +402,10 @@ compact-%: short-symbol-sources FORCE
 
 # Continuous integration
 # The parts run in three lines side by side, each part with its own log in
-# build/ci. Every part runs even when an earlier one fails, so that one
-# landing shows all that is wrong, and the target fails if any part failed.
-# The lines share the 15 cores: 8 for the flow, whose OpenROAD runs take 8
-# threads, 4 for our own tests, whose SHORT_SYMBOL mutants take 4, and 3 for
-# the sign-off runs. Release 1.1 and release 1.3 are placed one after the
-# other, since two OpenROAD runs at once would take 16 threads, and both
-# early sign-off runs then go side by side.
+# build/ci. Every part runs even when another fails, and the target fails
+# if any part failed. The lines take 8, 4 and 3 of the 15 cores. The flow's
+# OpenROAD runs take 8 threads, so release 1.1 and release 1.3 are placed
+# one after the other. The SHORT_SYMBOL mutants take 4.
 CI := $(BUILD)/ci
 CI_PART := scripts/ci_part run $(CI)
 CI_CHECKS := lock,design,bench,coverage,mutants
