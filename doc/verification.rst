@@ -834,21 +834,29 @@ unlisted net left unrouted     release 1.2 change stage           ``fill_buffer`
 every changed net routed       ``eco/short_symbol/splice.py``,    the connected database given as the
 before it is copied            release 1.2 change stage           scratch one, whose nets have no wire
 the two layouts differ         ``eco/short_symbol/close_up.py``   run 23's GDS given as both layouts
+a derivative's outline, gaps,  ``scripts/check_floorplan.py`` with run 23's placement checked against the
+middle gap and utilization     the derivative's settings, ``make  derivative's settings (outline, gaps,
+                               ci`` and ``make signoff``          middle gap and utilization fail)
+a derivative's pin places      ``scripts/check_lef_pins.py`` with run 23's LEF held to the derivative's
+                               its section of the notes           table, ``rx_clk`` 40.32 um off
+GDS equal but for its dates    ``scripts/gds_digest.py``          a stream cut after 1,000 bytes
 ============================== ================================== ===========================================
 
 Weaknesses
 ----------
 
 * KLayout's Python ends a script that calls ``sys.exit`` or raises
-  ``SystemExit`` with a message with status 0 and prints nothing. The
-  GDS stage's ``scripts/stream_gds.py`` stops that way on empty or orphan
-  cells, so such a fault would not stop make. It is a script of the frozen
-  flow, left as run 23 has it. Sign-off's GDS checks read the result.
-  ``close_up.py`` prints its reason and exits with 1, and was seen to fail.
+  ``SystemExit`` with a message with status 0 and prints nothing. The GDS
+  stage's ``scripts/stream_gds.py`` now prints its reason and exits with 1.
+  KLayout also stamps every GDS it writes with the date, so a GDS is never
+  rebuilt byte for byte. Rebuilt layouts are compared by the DEF and by
+  ``scripts/gds_digest.py``, which hashes the GDS with its dates cleared.
 
 * The spare cell report traces each spare flop's clock and reset pins up
   through buffers, inverters and clock gates to the core clock's root and
-  ``core_reset_n``. No metal-only change has yet been routed with a spare.
+  ``core_reset_n``. It compares the chained spare flops' scan connections
+  with the previous and next chain elements, not with the chains file,
+  which the scan flush test reads.
 * The reset of ``core_reset`` is placed by the equalizer's timing as
   measured on the RTL, 19,808 cycles from the edge of a symbol's last useful
   sample to the first weight read, with one read every fourth cycle. A
