@@ -37,6 +37,9 @@ Run Taps     Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area 
 22  12       sign-off [#]_    +0.234    0.000     +0.031    0        0     2,534,335 (60%)   :doc:`clock_duty`
 23  12       sign-off [#]_    +0.214    0.000     +0.021    0        0     2,546,042 (60%)   :doc:`spare_cells`
 24  12       sign-off [#]_    +0.214    0.000     +0.021    0        0     2,546,042 (60%)   :doc:`short_symbol`
+25  12       sign-off [#]_    +0.069    0.000     +0.032    0        0     not kept          :doc:`compact`
+26  12       hold [#]_        ..        ..        ..        ..       none  not kept          :doc:`compact`
+27  12       sign-off [#]_    +0.327    0.000     +0.045    0        0     2,409,160 (72%)   :doc:`compact`
 === ======== ================ ========= ========= ========= ======== ===== ================= ========================
 
 .. [#] Stopped after the timing report on two unconstrained endpoints, the
@@ -90,12 +93,20 @@ Run Taps     Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area 
    Metal3. ``make signoff`` on a clean clone of commit c71e114 from an
    empty build folder, with ``--record`` for the change's configuration.
    Area and overflow are run 23's, since no cell changed.
+.. [#] Release 1.3, the derivative in the shorter strip, with its first
+   settings. Sign-off's slack, clocks, electrical, routing and antenna checks
+   on its final database. Electrical and routing failed.
+.. [#] Release 1.3 with the spare flops on the scan chains, stopped at the
+   hold stage to take run 25's fixes.
+.. [#] Release 1.3 with run 25's fixes, built by ``make compact-final`` and
+   signed off in ``make signoff``. Sign-off fails on the port skew of mode
+   shift, 1.244 ns against 1.2. Area is of the shorter core.
 
 ``signoff.csv`` holds run 23's main figures, written by ``signoff run
 signoff/haboob_ecr.toml --record``, and run 24's under
 ``haboob_ecr_short_symbol``. Runs 12 to 14 ran the clock tree stage and later ones from run 11's scan
 database, with timing on placement parasitics, except for runs 12 and 13,
-whose figures are from global route. Run 24 is the current routed layout, and run 23 the layout it changes.
+whose figures are from global route. Run 24 is the current routed layout, and run 23 the layout it changes. Run 27 is release 1.3's layout, in the shorter strip.
 Run 7 was the first routed. Run 5's core, 4,116.0 x
 1,024.38 um, is now the frozen outline. Run 5's long paths, all RTL paths
 of one cycle, were:

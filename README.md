@@ -17,35 +17,41 @@ register field, STATUS.SHORT_SYMBOL, added by a metal-only change on two of
 its spare clusters. The release notes name each release by its commit
 (1.2 is 61a04ce, 1.1 is 1fab7cf and 1.0 is d00bc3b) and give its runs.
 
+**Release 1.3 (run 27) is not signed off.** It is release 1.2's function in
+a strip a fifth shorter (3,307.68 x 1,047.06 um, within the 3,463,800 um2
+goal). Its sign-off fails on one item, the port skew of mode shift at
+1.244 ns against 1.2, which stands in `signoff/pending` with its cause.
+
 ![Routed layout, run 23](runs/layout.png)
 
 Routed layout of run 23 (4,116 x 1,024 um core): three SRAM columns, north
 in R0 and south mirrored, with their pin edges facing the central channel
 where the logic and the clock trunk sit. Run 24 cannot be told from it at
-this scale.
+this scale. Release 1.3's layout, run 27, is pictured in
+`runs/layout_compact.png`.
 
 ## Targets and results
 
-| Target | Specification | Release 1.1, run 23 | Release 1.2, run 24 |
-|---|---|---|---|
-| Cells | about 42,000, first estimated at 31,000 | 42,224 after synthesis, 1,125 spare cells (17,010 um2, 1.8% of the cell area) | run 23's cells, 8 spares in use (42,102 after synthesis of the patched RTL) |
-| Canceller span | 12 to 48 taps | 12 taps, 1.3 us (run 5) | 12 taps, 1.3 us (run 5) |
-| Throughput | at most 12 cycles per sample | 12.0 (bench `workload`) | 12.0 (bench `workload`) |
-| Input-to-output delay | at most 4 symbol periods, constant | 67,200 cycles in every guard, 2.652 symbol periods at guard 1/32 (bench `workload`, `guards`, `drift`) | as run 23 |
-| Equalized MER, one -6 dB echo up to 56 us | 30 dB (plan) | at least 34.5 dB (model estimate, `model/mer_study.py`) | as run 23 |
-| Utilization | 52% at the start | 52% at floorplan, 57.2% placed, 60.4% of the core at sign-off with the SRAMs, tree and spares | as run 23 |
-| Setup, slow corner | no negative slack in func8, func7, shift | func8 +0.214 ns, func7 +1.105 ns, shift +12.39 ns | func8 +0.214 ns, func7 +1.105 ns, shift +12.38 ns |
-| Hold, slow, typical and fast corners | no negative slack in every mode | +0.021 ns at worst, fast corner | +0.021 ns at worst, fast corner |
-| Core clock insertion, slow corner with OCV | at most 2.7 ns | 2.405 ns in func8, 2.353 ns in func7 | 2.405 ns in func8, 2.353 ns in func7 |
-| Core clock skew, slow corner | at most 0.6 ns | 0.378 ns | 0.378 ns |
-| Rise and fall difference, func8 and func7 | at most 40 ps at every corner (plan) | slow 35.2 and 33.2 ps, typical 27.7 and 29.6 ps, fast 16.7 and 19.1 ps | as run 23 |
-| Netlist switch test | no core pulse under 4.5 ns, framing within 80,000 cycles | five switches pass at the slow and fast corners, and at eight `osc_b` offsets, shortest phase 4.524 ns, framing within 25,374 cycles | five switches pass at the slow and fast corners, shortest phase 4.524 ns, framing within 25,374 cycles |
-| Global route overflow | none | none | none |
-| Detailed route violations | none | 0, no antenna net | 0, no antenna net |
-| DRC, kit deck with its extra rules | no violation | none | none |
-| Static IR drop, typical corner | 3% per rail | 0.14% on VDD, 0.12% on VSS, on 40.3 mW | 0.14% on VDD, 0.12% on VSS, on 40.3 mW |
-| Grid layers | Metal1 rails, Metal5 and TopMetal1 | Metal1 rails, Metal5 straps over rails of their own net, TopMetal1 straps | as run 23 |
-| Decap | in the free sites | 114,632 cells, 3,806 pF at the typical corner (estimate) | as run 23 |
+| Target | Specification | Release 1.1, run 23 | Release 1.2, run 24 | Release 1.3, run 27 |
+|---|---|---|---|---|
+| Cells | about 42,000, first estimated at 31,000 | 42,224 after synthesis, 1,125 spare cells (17,010 um2, 1.8% of the cell area) | run 23's cells, 8 spares in use (42,102 after synthesis of the patched RTL) | release 1.2's netlist, 900 spare cells with every spare flop on a chain |
+| Canceller span | 12 to 48 taps | 12 taps, 1.3 us (run 5) | 12 taps, 1.3 us (run 5) | 12 taps, 1.3 us |
+| Throughput | at most 12 cycles per sample | 12.0 (bench `workload`) | 12.0 (bench `workload`) | as run 24 |
+| Input-to-output delay | at most 4 symbol periods, constant | 67,200 cycles in every guard, 2.652 symbol periods at guard 1/32 (bench `workload`, `guards`, `drift`) | as run 23 | as run 24 |
+| Equalized MER, one -6 dB echo up to 56 us | 30 dB (plan) | at least 34.5 dB (model estimate, `model/mer_study.py`) | as run 23 | as run 24 |
+| Utilization | 52% at the start | 52% at floorplan, 57.2% placed, 60.4% of the core at sign-off with the SRAMs, tree and spares | as run 23 | 66.6% at floorplan, 71.5% placed, 75.2% at sign-off, on a 3,288 x 1,024 um core |
+| Setup, slow corner | no negative slack in func8, func7, shift | func8 +0.214 ns, func7 +1.105 ns, shift +12.39 ns | func8 +0.214 ns, func7 +1.105 ns, shift +12.38 ns | func8 +0.327 ns, func7 +1.166 ns, shift +13.11 ns |
+| Hold, slow, typical and fast corners | no negative slack in every mode | +0.021 ns at worst, fast corner | +0.021 ns at worst, fast corner | +0.045 ns at worst, fast corner |
+| Core clock insertion, slow corner with OCV | at most 2.7 ns | 2.405 ns in func8, 2.353 ns in func7 | 2.405 ns in func8, 2.353 ns in func7 | 2.396 ns in func8, 2.342 ns in func7 |
+| Core clock skew, slow corner | at most 0.6 ns | 0.378 ns | 0.378 ns | 0.495 ns, but shift port skew 1.244 ns against 1.2 (open) |
+| Rise and fall difference, func8 and func7 | at most 40 ps at every corner (plan) | slow 35.2 and 33.2 ps, typical 27.7 and 29.6 ps, fast 16.7 and 19.1 ps | as run 23 | slow 37.0 and 34.5 ps, typical 28.5 and 29.8 ps, fast 17.5 and 19.5 ps |
+| Netlist switch test | no core pulse under 4.5 ns, framing within 80,000 cycles | five switches pass at the slow and fast corners, and at eight `osc_b` offsets, shortest phase 4.524 ns, framing within 25,374 cycles | five switches pass at the slow and fast corners, shortest phase 4.524 ns, framing within 25,374 cycles | five switches pass at the slow and fast corners, shortest phase 4.530 ns, framing within 25,374 cycles (no sweep) |
+| Global route overflow | none | none | none | none |
+| Detailed route violations | none | 0, no antenna net | 0, no antenna net | 0, no antenna net |
+| DRC, kit deck with its extra rules | no violation | none | none | DRC_COMPACT |
+| Static IR drop, typical corner | 3% per rail | 0.14% on VDD, 0.12% on VSS, on 40.3 mW | 0.14% on VDD, 0.12% on VSS, on 40.3 mW | IR_COMPACT |
+| Grid layers | Metal1 rails, Metal5 and TopMetal1 | Metal1 rails, Metal5 straps over rails of their own net, TopMetal1 straps | as run 23 | as run 23 |
+| Decap | in the free sites | 114,632 cells, 3,806 pF at the typical corner (estimate) | as run 23 | 47,708 cells, 1,474 pF (estimate) |
 
 The skew includes the SRAM clock pins' 0.2 ns lead. DRC holds the SRAMs as
 the kit's black boxes and leaves density to the chip. The IR drop rests on
@@ -60,12 +66,14 @@ Closed:
 - the constraints of func8, func7 and shift, and the flow from synthesis to GDS, spare cells and decap included
 - the hand-off views, the scan shift simulation and the netlist switch test on the final netlist
 - release 1.2's STATUS.SHORT_SYMBOL, made by a metal-only change on run 23 with patched copies of the frozen RTL and bench
+- release 1.3's plan, its review findings, its own settings and build, and run 27 with every sign-off check but one passing
+
+Open in sign-off:
+- release 1.3's port skew in mode shift (run 27, 1.244 ns against 1.2), so release 1.3 has no release run yet, and its eight-offset switch sweep was not run.
 
 Open, with no sign-off item behind them (see [Haboob-ECR releases](doc/release.rst), Known limitations):
 - `osc_a_clk` must keep its duty cycle within 49.74% to 50.26% at its pad, against the 45% to 55% that board oscillators commonly specify.
-- The SHORT_SYMBOL flop is on no scan chain, so 52 stuck-at faults of its logic and one on its read multiplexer are left to a functional test over APB.
-- The spare cell report fails by design on the two used clusters and is not part of release 1.2's sign-off.
-- The frozen GDS stage would not stop make on empty or orphan cells, since KLayout's Python then exits with status 0.
+- In release 1.2 the SHORT_SYMBOL flop is on no scan chain, so 52 stuck-at faults of its logic and one on its read multiplexer are left to a functional test over APB. In release 1.3 it is an ordinary register on a chain.
 - The bench's two oscillator processes repeat each other.
 
 The documents are in `doc/`: the design specification with its design
@@ -84,14 +92,15 @@ missing (make, gawk, patch and NumPy among them) and runs `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks for release 1.1 and, on the patched copy, release 1.2, the SHORT_SYMBOL mutants, the four-state start-up, the proofs, the shift gate check, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | in three lines side by side: sign-off's lock, design, bench, coverage and mutant checks for release 1.1 and, on the patched copy, release 1.2, the SHORT_SYMBOL mutants, the four-state start-up, the proofs, the shift gate check, and for releases 1.1 and 1.3 the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make final` | scan, clock tree, shift hold, routing, the fix-up stage, GDS and the final database |
 | `make views`, `make views-update` | the hand-off views in `build/views` (GDS, LEF, Liberty, netlist, SPEF, SDC), and the copy of the built LEF and Liberty over those in `views/` |
 | `make short-symbol` | release 1.2: patched copies of the RTL and bench, their synthesis, and the change on run 23's final database, in `build/short_symbol` |
 | `make short-symbol-views`, `make short-symbol-views-update` | release 1.2's LEF and Liberty, and their copy into `views/short_symbol/` |
 | `make short-symbol-mutants` | the eleven SHORT_SYMBOL mutants through the patched bench |
-| `make signoff` | builds both releases, runs our own scripts on both layouts, and both complete sign-off runs side by side, release 1.2's with `--record` |
+| `make signoff` | builds releases 1.1, 1.2 and 1.3, runs our own scripts on each layout, and the three complete sign-off runs side by side, release 1.3's with `--record` |
+| `make compact-final`, `make compact-views`, `make compact-TARGET` | release 1.3: any target above with the derivative's settings, release 1.2's patched RTL and the build folder `build/compact` |
 | `make switch-test`, `make switch-sweep` | the netlist switch test at the slow and fast corners, and at eight `osc_b` offsets (not part of `make signoff`) |
 | `make unit`, `make proofs`, `make shift-gates` | the unit benches under `tests/unit/`, the proof that mutant 28 is equivalent, and the bench's scan run with every clock gate checked open |
 | `make cases` | regenerates `tests/cases/` from the reference model |
