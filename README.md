@@ -48,8 +48,8 @@ this scale. Release 1.3's layout, run 27, is pictured in
 | Netlist switch test | no core pulse under 4.5 ns, framing within 80,000 cycles | five switches pass at the slow and fast corners, and at eight `osc_b` offsets, shortest phase 4.524 ns, framing within 25,374 cycles | five switches pass at the slow and fast corners, shortest phase 4.524 ns, framing within 25,374 cycles | five switches pass at the slow and fast corners, shortest phase 4.530 ns, framing within 25,374 cycles (no sweep) |
 | Global route overflow | none | none | none | none |
 | Detailed route violations | none | 0, no antenna net | 0, no antenna net | 0, no antenna net |
-| DRC, kit deck with its extra rules | no violation | none | none | DRC_COMPACT |
-| Static IR drop, typical corner | 3% per rail | 0.14% on VDD, 0.12% on VSS, on 40.3 mW | 0.14% on VDD, 0.12% on VSS, on 40.3 mW | IR_COMPACT |
+| DRC, kit deck with its extra rules | no violation | none | none | complete run not finished at this commit |
+| Static IR drop, typical corner | 3% per rail | 0.14% on VDD, 0.12% on VSS, on 40.3 mW | 0.14% on VDD, 0.12% on VSS, on 40.3 mW | complete run not finished at this commit |
 | Grid layers | Metal1 rails, Metal5 and TopMetal1 | Metal1 rails, Metal5 straps over rails of their own net, TopMetal1 straps | as run 23 | as run 23 |
 | Decap | in the free sites | 114,632 cells, 3,806 pF at the typical corner (estimate) | as run 23 | 47,708 cells, 1,474 pF (estimate) |
 
