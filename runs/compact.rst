@@ -105,8 +105,8 @@ so the GDS files differ in their 235 date records only, and
 Before and after
 ----------------
 
-Figures of run 27 are from sign-off's partial run on its final database and
-from our own scripts in ``make signoff``. Run 23's are from its release.
+Figures of run 27 are from its complete sign-off run and our own scripts
+in ``make signoff``. Run 23's are from its release.
 
 ================================== ============================== ==============================
 Figure                             Run 23                         Run 27
@@ -128,6 +128,9 @@ shortest switch phase              4.524 ns                       4.530 ns (slow
 framing after a switch             within 25,374 cycles           within 25,374 cycles
 spare clusters and reach           125, 101.4 um                  100, 102.0 um
 spare flops on scan chains         none                           100 of 100
+power, typical corner              40.3 mW                        39.3 mW
+static IR drop                     0.137%                         0.341% (4.10 mV)
+DRC and LVS                        clean                          clean
 decap                              114,632 cells, 3,806 pF        47,708 cells, 1,474 pF
 ================================== ============================== ==============================
 
@@ -137,7 +140,20 @@ typical-corner model and is an estimate.
 What was not checked
 --------------------
 
-Run 27's complete sign-off, with DRC, LVS, power and IR, runs in ``make
-signoff`` and is reported in the release notes. The eight-offset switch
-sweep was not run on run 27. No release run was made, since the port skew
-miss is open.
+``make signoff`` on a new machine, from an empty build folder, ended in
+``SIGNOFF FAIL haboob_ecr_compact (not signed off): 29 passed; failed:
+clocks`` for run 27, with DRC (kit deck and extra rules), LVS, power and IR
+passing, and ``SIGNOFF PASS haboob_ecr: 31 passed`` for run 23. Run 24's
+sign-off run in the same make printed no verdict. Its log ends after the
+corners check at 1,866 s, so release 1.2 was not signed off again there.
+Every script of our own passed on all three layouts: clock reports,
+four-state start-up on both RTLs, proofs, shift gate check, floorplan
+checks, spare and decap reports, scan flush (run 27: 8 chains of 833 or
+834 registers, no errors) and the five-switch test at both corners. The
+eight-offset switch sweep was not run on run 27. No release run was made,
+since the port skew miss is open.
+
+A first try of the fix ran the ECO stage on run 27's routed database with a
+delay cell (``sg13g2_dlygate4sd2_1``) and a buffer ahead of the ten
+registers' clock pins, on four clock nets. It routed with no violation, but
+was not signed off, and it is not in the flow.

@@ -21,6 +21,10 @@ its spare clusters. The release notes name each release by its commit
 a strip a fifth shorter (3,307.68 x 1,047.06 um, within the 3,463,800 um2
 goal). Its sign-off fails on one item, the port skew of mode shift at
 1.244 ns against 1.2, which stands in `signoff/pending` with its cause.
+`make signoff` on a new machine from an empty build folder rebuilt all three
+layouts (runs 23 and 24 to the same DEF and GDS as before) and gave SIGNOFF
+PASS for run 23, 29 of 30 checks passing for run 27, and no verdict for run
+24, whose sign-off run stopped after its corners check.
 
 ![Routed layout, run 23](runs/layout.png)
 
@@ -48,8 +52,8 @@ this scale. Release 1.3's layout, run 27, is pictured in
 | Netlist switch test | no core pulse under 4.5 ns, framing within 80,000 cycles | five switches pass at the slow and fast corners, and at eight `osc_b` offsets, shortest phase 4.524 ns, framing within 25,374 cycles | five switches pass at the slow and fast corners, shortest phase 4.524 ns, framing within 25,374 cycles | five switches pass at the slow and fast corners, shortest phase 4.530 ns, framing within 25,374 cycles (no sweep) |
 | Global route overflow | none | none | none | none |
 | Detailed route violations | none | 0, no antenna net | 0, no antenna net | 0, no antenna net |
-| DRC, kit deck with its extra rules | no violation | none | none | complete run not finished at this commit |
-| Static IR drop, typical corner | 3% per rail | 0.14% on VDD, 0.12% on VSS, on 40.3 mW | 0.14% on VDD, 0.12% on VSS, on 40.3 mW | complete run not finished at this commit |
+| DRC, kit deck with its extra rules | no violation | none | none | none, and LVS clean |
+| Static IR drop, typical corner | 3% per rail | 0.14% on VDD, 0.12% on VSS, on 40.3 mW | 0.14% on VDD, 0.12% on VSS, on 40.3 mW | 0.34% at worst (4.10 mV), on 39.3 mW |
 | Grid layers | Metal1 rails, Metal5 and TopMetal1 | Metal1 rails, Metal5 straps over rails of their own net, TopMetal1 straps | as run 23 | as run 23 |
 | Decap | in the free sites | 114,632 cells, 3,806 pF at the typical corner (estimate) | as run 23 | 47,708 cells, 1,474 pF (estimate) |
 
