@@ -155,5 +155,9 @@ since the port skew miss is open.
 
 A first try of the fix ran the ECO stage on run 27's routed database with a
 delay cell (``sg13g2_dlygate4sd2_1``) and a buffer ahead of the ten
-registers' clock pins, on four clock nets. It routed with no violation, but
-was not signed off, and it is not in the flow.
+registers' clock pins, on four clock nets. It routed with no violation.
+Sign-off's clock check on it cleared those ten registers and left one other
+register on the oscillator side, ``on_osc_b_reg`` at 1.087 ns, for a port
+skew of 1.236 ns (1 of 2,687 port registers over). Setup stayed at
++0.327 ns and hold at +0.045 ns. The try is not in the flow, and the next
+one adds ``on_osc_b_reg`` to the delayed registers.
