@@ -20,8 +20,9 @@ export TMPDIR := /tmp
 
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 
-# A derivative's settings replace some of flow/settings.tcl in every stage.
-DERIVATIVE ?=
+# The layout is the compact strip of release 1.3, whose settings replace
+# some of flow/settings.tcl in every stage.
+DERIVATIVE ?= compact
 ifneq ($(DERIVATIVE),)
 export DERIVATIVE_SETTINGS := flow/$(DERIVATIVE)/settings.tcl
 endif
@@ -41,9 +42,11 @@ ECO_DB := $(BUILD)/eco/$(TOP).odb
 FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/$(TOP).odb
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
-SCAN_INPUT_DB ?= $(PLACE_DB)
-SPARES_INPUT_DB ?= $(SCAN_DB)
-CTS_INPUT_DB ?= $(SPARE_DB)
+# Spare cells are added ahead of scan, so that the spare flops are stitched
+# into the chains like any other register.
+SPARES_INPUT_DB ?= $(PLACE_DB)
+SCAN_INPUT_DB ?= $(SPARE_DB)
+CTS_INPUT_DB ?= $(SCAN_DB)
 CORNERS := slow typ fast
 MODES := func8 func7 shift
 VIEW_DIR := $(BUILD)/views
@@ -182,11 +185,10 @@ $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).pg.v: $(VIEW_DIR)/%: $(FINAL_DB)
 	@mkdir -p $(@D)
 	cp $(FINAL_DIR)/$* $@
 
-# A derivative's pins are held to the table in its own section of the notes.
-PIN_SECTION ?=
+PIN_SECTION ?= Outline and pins
 $(VIEW_DIR)/$(TOP).lef: $(FINAL_DB) flow/abstract.tcl scripts/pin_antenna.py scripts/check_lef_pins.py doc/integration.rst
 	$(call run,lef,FINAL_DB=$(FINAL_DB) LEF=$@ $(OPENROAD) flow/abstract.tcl)
-	$(PYTHON) scripts/check_lef_pins.py $@ doc/integration.rst $(if $(PIN_SECTION),"$(PIN_SECTION)")
+	$(PYTHON) scripts/check_lef_pins.py $@ doc/integration.rst "$(PIN_SECTION)"
 
 $(VIEW_DIR)/$(TOP)_%.spef: $(FINAL_DB) flow/views.tcl
 	$(call run,spef_$*,FINAL_DIR=$(FINAL_DIR) VIEW_DIR=$(VIEW_DIR) VIEW=spef CORNER=$* $(OPENROAD) flow/views.tcl)
@@ -260,205 +262,51 @@ switch-sweep: $(SWITCH_SDF)
 	@BUILD=$(BUILD) $(PYTHON) tests/switch/sweep --jobs $(SWEEP_JOBS) $(if $(SWEEP_OFFSETS),--offsets $(SWEEP_OFFSETS)) \
 		| tee $(BUILD)/switch/sweep.log
 
-# Sign-off of releases 1.1 (run 23), 1.2 (its metal-only change) and 1.3
-# (the compact derivative)
-# Every layout and view is built first, then the clock reports and own
-# scripts run on each, then the three sign-off runs at once, with the six
-# switch simulations beside them. The figures of runs 23 and 24 in
-# runs/signoff.csv stay those of their own recorded runs, since their
-# layouts are frozen, and only release 1.3's run records.
-SIGNOFF_CORES ?= 4
+# Sign-off
+# The layout and its views are built first, then the clock reports and own
+# scripts run on it, then the complete sign-off run with --record, with the
+# two switch simulations beside it.
+SIGNOFF_CORES ?= 8
 signoff:
 	@status=0; \
-	$(MAKE) final views short-symbol short-symbol-views $(SHORT_NETLIST) || exit 1; \
-	$(MAKE) compact-final compact-views || exit 1; \
-	mkdir -p $(BUILD)/switch $(SHORT)/switch $(COMPACT)/switch; \
+	$(MAKE) final views || exit 1; \
+	mkdir -p $(BUILD)/switch; \
 	$(MAKE) switch-test > $(BUILD)/switch/make.log 2>&1 & switch=$$!; \
-	$(MAKE) short-symbol-switch-test > $(SHORT)/switch/make.log 2>&1 & short_switch=$$!; \
-	$(MAKE) compact-switch-test > $(COMPACT)/switch/make.log 2>&1 & compact_switch=$$!; \
 	$(MAKE) clocks-route || status=1; \
-	$(MAKE) short-symbol-clocks || status=1; \
-	$(MAKE) compact-clocks-route || status=1; \
 	tests/fourstate/run || status=1; \
-	RTL_DIR=$(SHORT)/rtl tests/fourstate/run || status=1; \
 	tests/proofs/run || status=1; \
 	tests/shift_gates/run || status=1; \
 	openroad -python -exit scripts/check_floorplan.py $(PLACE_DB) || status=1; \
-	DERIVATIVE_SETTINGS=flow/compact/settings.tcl openroad -python -exit scripts/check_floorplan.py $(COMPACT)/place/$(TOP).odb || status=1; \
-	for layout in $(FINAL_DIR) $(SHORT_FINAL_DIR) $(COMPACT)/final; do \
-		case $$layout in \
-			$(SHORT_FINAL_DIR)) export USED_SPARES=eco/short_symbol/used_spares.txt; unset DERIVATIVE_SETTINGS ;; \
-			$(COMPACT)/final) export DERIVATIVE_SETTINGS=flow/compact/settings.tcl; unset USED_SPARES ;; \
-			*) unset USED_SPARES DERIVATIVE_SETTINGS ;; \
-		esac; \
-		INPUT_DB=$$layout/$(TOP).odb $(OPENROAD) scripts/spare_report.tcl > $$layout/spares.rpt 2>&1 || status=1; \
-		tail -12 $$layout/spares.rpt; \
-	done; \
-	unset USED_SPARES DERIVATIVE_SETTINGS; \
+	INPUT_DB=$(FINAL_DB) $(OPENROAD) scripts/spare_report.tcl > $(FINAL_DIR)/spares.rpt 2>&1 || status=1; \
+	tail -12 $(FINAL_DIR)/spares.rpt; \
 	INPUT_DB=$(FINAL_DB) $(OPENROAD) scripts/decap_report.tcl > $(FINAL_DIR)/decap.rpt 2>&1 || status=1; \
 	grep -A30 "^cell " $(FINAL_DIR)/decap.rpt || tail -5 $(FINAL_DIR)/decap.rpt; \
-	DERIVATIVE_SETTINGS=flow/compact/settings.tcl INPUT_DB=$(COMPACT)/final/$(TOP).odb $(OPENROAD) scripts/decap_report.tcl > $(COMPACT)/final/decap.rpt 2>&1 || status=1; \
-	grep -A30 "^cell " $(COMPACT)/final/decap.rpt || tail -5 $(COMPACT)/final/decap.rpt; \
 	tests/scan/run $(FINAL_DIR)/$(TOP).v $(BUILD)/scan/chains.txt || status=1; \
-	tests/scan/run $(SHORT_FINAL_DIR)/$(TOP).v $(BUILD)/scan/chains.txt || status=1; \
-	tests/scan/run $(COMPACT)/final/$(TOP).v $(COMPACT)/scan/chains.txt || status=1; \
-	signoff run signoff/$(TOP)_compact.toml -j $(SIGNOFF_CORES) --record --out $(COMPACT)/signoff > $(COMPACT)/signoff.log 2>&1 & compact_signoff=$$!; \
-	signoff run signoff/$(TOP)_short_symbol.toml -j $(SIGNOFF_CORES) --out $(SHORT)/signoff > $(SHORT)/signoff.log 2>&1 & short_signoff=$$!; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff || status=1; \
-	wait $$short_signoff || status=1; \
-	cat $(SHORT)/signoff.log; \
-	wait $$compact_signoff || status=1; \
-	cat $(COMPACT)/signoff.log; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff || status=1; \
 	wait $$switch || status=1; \
-	wait $$short_switch || status=1; \
-	wait $$compact_switch || status=1; \
-	cat $(BUILD)/switch/make.log $(SHORT)/switch/make.log $(COMPACT)/switch/make.log; \
+	cat $(BUILD)/switch/make.log; \
 	exit $$status
-
-# Release 1.2: STATUS.SHORT_SYMBOL as a metal-only change on run 23
-# The frozen RTL and bench stay as they are. Their copies under
-# build/short_symbol get the patches of eco/short_symbol, and the change
-# itself is made on run 23's final database by the stages below.
-SHORT := $(BUILD)/short_symbol
-SHORT_PATCHES := eco/short_symbol/rtl.patch eco/short_symbol/tb.patch
-SHORT_NETLIST := $(SHORT)/synth/$(TOP).v
-SHORT_CONNECT_DB := $(SHORT)/connect/$(TOP).odb
-SHORT_ROUTE_DB := $(SHORT)/route/$(TOP).odb
-SHORT_FINAL_DIR := $(SHORT)/final
-SHORT_FINAL_DB := $(SHORT_FINAL_DIR)/$(TOP).odb
-SHORT_GDS := $(SHORT_FINAL_DIR)/$(TOP).gds
-SHORT_VIEW_DIR := $(SHORT)/views
-SHORT_MODELS := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(SHORT_VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
-SHORT_SDF := $(foreach corner,slow fast,$(SHORT)/switch/$(TOP)_$(corner).sdf)
-
-.PHONY: short-symbol short-symbol-mutants short-symbol-sources short-symbol-views short-symbol-views-update short-symbol-clocks short-symbol-switch-test
-short-symbol: $(SHORT_FINAL_DB) $(SHORT_GDS)
-short-symbol-views: $(SHORT_VIEW_DIR)/$(TOP).lef $(SHORT_MODELS)
-
-# A copied file is rewritten only when its content changes.
-short-symbol-sources:
-	@rm -rf $(SHORT)/patched
-	@mkdir -p $(SHORT)/patched $(SHORT)/rtl $(SHORT)/tb
-	@cp -r rtl tb $(SHORT)/patched/
-	@for patch in $(SHORT_PATCHES); do patch -s -p1 -d $(SHORT)/patched < $$patch || exit 1; done
-	@for file in $(SHORT)/patched/rtl/* $(SHORT)/patched/tb/*; do \
-		target=$(SHORT)/$${file#$(SHORT)/patched/}; \
-		cmp -s $$file $$target || cp $$file $$target; \
-	done
-
-$(HASHES)/short_synth: short-symbol-sources FORCE
-	$(call hash,cd $(SHORT)/rtl && sha256sum *.sv; cd $(CURDIR) && sha256sum flow/synth.tcl; $(call settings,Synthesis); yosys -V; echo "NUM_TAPS=$(NUM_TAPS)")
-
-$(HASHES)/short_connect: $(FINAL_DB) FORCE
-	$(call hash,sha256sum $(FINAL_DB) eco/short_symbol/connect.tcl; openroad -version)
-
-$(HASHES)/short_route: $(SHORT_CONNECT_DB) FORCE
-	$(call hash,sha256sum $(SHORT_CONNECT_DB) eco/short_symbol/route.py eco/short_symbol/splice.py eco/short_symbol/def_nets.py; openroad -version)
-
-$(HASHES)/short_final: $(SHORT_ROUTE_DB) FORCE
-	$(call hash,sha256sum $(SHORT_ROUTE_DB) flow/finish.tcl scripts/stream_gds.py; openroad -version)
-
-# Resynthesis of the patched RTL with the frozen script, for equivalence
-$(SHORT_NETLIST): $(HASHES)/short_synth
-	$(call run,short_synth,RTL_DIR=$(SHORT)/rtl OUT_DIR=$(@D) NUM_TAPS=$(NUM_TAPS) $(YOSYS) -c flow/synth.tcl)
-
-$(SHORT_CONNECT_DB): $(HASHES)/short_connect
-	$(call run,short_connect,INPUT_DB=$(FINAL_DB) OUT_DIR=$(@D) $(OPENROAD) eco/short_symbol/connect.tcl)
-	@grep -E "^eco: .*(chosen|nets changed)" $(LOGS)/short_connect.log
-
-# The changed nets are routed in a scratch database whose other nets are
-# held as special wiring, and their wires are then copied into the connected
-# database.
-$(SHORT_ROUTE_DB): $(HASHES)/short_route
-	$(call run,short_route,CONNECT_DIR=$(SHORT)/connect OUT_DIR=$(SHORT)/scratch openroad -threads 8 -no_splash -exit -python eco/short_symbol/route.py)
-	$(call run,short_splice,CONNECT_DIR=$(SHORT)/connect SCRATCH_DIR=$(SHORT)/scratch OUT_DIR=$(@D) openroad -threads 8 -no_splash -exit -python eco/short_symbol/splice.py)
-	@grep -hE "^eco: .*(held|to route|nets copied|router's wiring)|DRT-0199" $(LOGS)/short_route.log $(LOGS)/short_splice.log | tail -5
-
-$(SHORT_FINAL_DB): $(HASHES)/short_final
-	$(call run,short_finish,ROUTE_DB=$(SHORT_ROUTE_DB) OUT_DIR=$(@D) $(OPENROAD) flow/finish.tcl)
-
-$(SHORT_GDS): $(SHORT_FINAL_DB)
-	$(call run,short_gds,klayout -zz -r scripts/stream_gds.py -rd def_file=$(SHORT_FINAL_DIR)/$(TOP).def -rd out=$@ \
-		-rd lefs="$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef" \
-		-rd gds="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds")
-
-# Hand-off views of release 1.2, built as those of release 1.1
-$(SHORT_VIEW_DIR)/$(TOP).lef: $(SHORT_FINAL_DB) flow/abstract.tcl scripts/pin_antenna.py scripts/check_lef_pins.py doc/integration.rst
-	$(call run,short_lef,FINAL_DB=$(SHORT_FINAL_DB) LEF=$@ $(OPENROAD) flow/abstract.tcl)
-	$(PYTHON) scripts/check_lef_pins.py $@ doc/integration.rst
-
-$(SHORT_VIEW_DIR)/$(TOP)_%.spef: $(SHORT_FINAL_DB) flow/views.tcl
-	$(call run,short_spef_$*,FINAL_DIR=$(SHORT_FINAL_DIR) VIEW_DIR=$(SHORT_VIEW_DIR) VIEW=spef CORNER=$* $(OPENROAD) flow/views.tcl)
-
-define short_timing_model
-$(SHORT_VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(SHORT_FINAL_DB) $(SHORT_VIEW_DIR)/$(TOP)_$(2).spef flow/views.tcl constraints/$(1).sdc constraints/functional.sdc
-	$$(call run,short_lib_$(1)_$(2),FINAL_DIR=$(SHORT_FINAL_DIR) VIEW_DIR=$(SHORT_VIEW_DIR) VIEW=lib MODE=$(1) CORNER=$(2) $$(OPENROAD_MODEL) flow/views.tcl)
-endef
-$(foreach mode,$(MODEL_MODES),$(foreach corner,$(CORNERS),$(eval $(call short_timing_model,$(mode),$(corner)))))
-
-short-symbol-views-update: $(SHORT_VIEW_DIR)/$(TOP).lef $(SHORT_MODELS)
-	@mkdir -p views/short_symbol
-	cp $^ views/short_symbol/
-
-short-symbol-clocks: $(SHORT_FINAL_DB)
-	$(call clock_reports,$(SHORT_FINAL_DB),$(SHORT_FINAL_DIR)/clocks,$(SHORT_FINAL_DIR)/$(TOP).spef)
-
-$(SHORT)/switch/$(TOP)_%.sdf: $(SHORT_FINAL_DB)
-	$(call run,short_sdf_$*,FINAL_DIR=$(SHORT_FINAL_DIR) CORNER=$* SDF=$@ $(OPENROAD) scripts/write_sdf.tcl)
-
-short-symbol-switch-test: $(SHORT_SDF)
-	@BUILD=$(SHORT) tests/switch/run slow > $(SHORT)/switch/slow.log 2>&1 & slow=$$!; \
-	BUILD=$(SHORT) tests/switch/run fast > $(SHORT)/switch/fast.log 2>&1 & fast=$$!; \
-	status=0; \
-	wait $$slow || status=1; \
-	wait $$fast || status=1; \
-	cat $(SHORT)/switch/slow.log $(SHORT)/switch/fast.log; \
-	exit $$status
-
-
-# Release 1.3: the compact derivative
-# Release 1.2's function laid out anew in a strip a fifth shorter. Every
-# stage above runs again in a make of its own, with the derivative's
-# settings, release 1.2's patched RTL and its own build folder, so that
-# make compact-place, compact-final, compact-views and so on build it.
-# Its spare cells are added ahead of scan, so that the spare flops are
-# stitched into the chains like any other register.
-COMPACT := $(BUILD)/compact
-COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) DERIVATIVE=compact RTL_DIR=$(SHORT)/rtl VIEWS_COMMITTED=views/compact \
-	PIN_SECTION="Release 1.3 outline and pins" \
-	SPARES_INPUT_DB=$(COMPACT)/place/$(TOP).odb SCAN_INPUT_DB=$(COMPACT)/spares/$(TOP).odb CTS_INPUT_DB=$(COMPACT)/scan/$(TOP).odb
-
-compact-%: short-symbol-sources FORCE
-	$(COMPACT_MAKE) $*
 
 # Continuous integration
-# The parts run in three lines side by side, each part with its own log in
+# The parts run in two lines side by side, each part with its own log in
 # build/ci. Every part runs even when another fails, and the target fails
-# if any part failed. The lines take 8, 4 and 3 of the 15 cores. The flow's
-# OpenROAD runs take 8 threads, so release 1.1 and release 1.3 are placed
-# one after the other. The SHORT_SYMBOL mutants take 4.
+# if any part failed. The flow's OpenROAD runs take 8 threads, and the
+# other line takes the remaining cores.
 CI := $(BUILD)/ci
 CI_PART := scripts/ci_part run $(CI)
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_PARTS := short-symbol-sources place compact-place early floorplan compact-early compact-floorplan \
-	fourstate proofs shift-gates short-symbol-mutants signoff short-symbol-signoff
+CI_PARTS := place early floorplan fourstate proofs shift-gates short-symbol-mutants signoff
 
 ci:
 	@rm -rf $(CI)
-	@$(CI_PART) short-symbol-sources "$(MAKE) short-symbol-sources"
 	@{ $(CI_PART) place "$(MAKE) place"; \
-		$(CI_PART) compact-place "$(MAKE) compact-place"; \
-		{ $(CI_PART) early "signoff run signoff/$(TOP).toml --early $(PLACE_DB) -j 2 --out $(BUILD)/signoff-early"; \
-			$(CI_PART) floorplan "openroad -python -exit scripts/check_floorplan.py $(PLACE_DB)"; } & \
-		$(CI_PART) compact-early "signoff run signoff/$(TOP)_compact.toml --early $(COMPACT)/place/$(TOP).odb -j 2 --out $(BUILD)/signoff-early-compact"; \
-		$(CI_PART) compact-floorplan "DERIVATIVE_SETTINGS=flow/compact/settings.tcl openroad -python -exit scripts/check_floorplan.py $(COMPACT)/place/$(TOP).odb"; \
-		wait; } & \
+		$(CI_PART) early "signoff run signoff/$(TOP).toml --early $(PLACE_DB) -j 2 --out $(BUILD)/signoff-early"; \
+		$(CI_PART) floorplan "openroad -python -exit scripts/check_floorplan.py $(PLACE_DB)"; } & \
 	{ $(CI_PART) fourstate tests/fourstate/run; \
 		$(CI_PART) proofs tests/proofs/run; \
 		$(CI_PART) shift-gates tests/shift_gates/run; \
-		$(CI_PART) short-symbol-mutants "BUILD=$(BUILD) tests/short_symbol/run"; } & \
-	{ $(CI_PART) signoff "signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j 3 --out $(BUILD)/signoff-ci"; \
-		$(CI_PART) short-symbol-signoff "signoff run signoff/$(TOP)_short_symbol.toml --only $(CI_CHECKS) -j 3 --out $(BUILD)/signoff-ci-short-symbol"; } & \
+		$(CI_PART) short-symbol-mutants "BUILD=$(BUILD) tests/short_symbol/run"; \
+		$(CI_PART) signoff "signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j 4 --out $(BUILD)/signoff-ci"; } & \
 	wait
 	@scripts/ci_part summary $(CI) $(CI_PARTS)
 
@@ -477,7 +325,7 @@ proofs:
 shift-gates:
 	tests/shift_gates/run
 
-short-symbol-mutants: short-symbol-sources
+short-symbol-mutants:
 	BUILD=$(BUILD) tests/short_symbol/run
 
 clean:

@@ -265,3 +265,95 @@ delay model scaled to run 23 (about 2.37 ns against 2.7 ns), the adaptation
 loop (at most 548 um a hop, sample in the tap line after 12 cycles, the
 error at the last tap in cycle 23), SRAM input hold with about two delay
 cells a live input, IR drop (0.18% expected), the pins and the spare reach.
+
+Short symbols and register resets
+---------------------------------
+
+The plan's changes for short symbols (specification, sections Symbol
+timetable, Framer and Scheduler) and for the register handshake under a reset
+of one domain (interface description, section Resets) were reviewed the same
+way, by a reviewer who had only the requirements, the plan and the interface
+description. Cases F1 to F6 are its findings. F7 was found while answering
+F1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A core reset from 2 to 22 ns while a STATUS request is up. The
+       reviewer took the interface's "may or may not have taken effect" to
+       mean that the core can serve the request after leaving reset, at
+       about 58.7 ns, while the register file takes the response at 60 ns,
+       so the read word and error would change at that edge.
+     - moderate
+     - None in the design. The core leaves reset with ``access_idle`` low
+       and serves again only once its synchronized request has been low,
+       so it cannot serve a request that was up through the reset. The
+       sentence in the interface belonged to F7, which is fixed.
+     - Register file unit bench, run with each reset alone at the serving
+       and response edges.
+   * - F2
+     - A start with the current symbol's useful sample 1,536 and a guard of
+       1/4 on the next symbol (*s* + *g* = 2,048). The current symbol is
+       complete, finishes from the next symbol's guard and goes out with
+       512 samples that are not its own.
+     - moderate
+     - None. The interface's rule (*s* + *g* < 2,048) decides what
+       SHORT_SYMBOL reports and what is dropped. A symbol finished from the
+       next guard goes out damaged as its own, as it always has.
+     - Top-level bench, short-symbol runs.
+   * - F3
+     - Three or more short symbols in a row at guard 1/32 fill the playout
+       queue. The start after them is ignored, the symbol in progress takes
+       its samples, and the pilot phase is then expected one symbol short,
+       so it is searched again and the history is cleared.
+     - minor
+     - None in the design, since only two or more short symbols in a row
+       fill the queue. The interface states the outcome.
+     - Not covered by a test.
+   * - F4
+     - A short symbol's store already in the framer's output registers in
+       the cycle after a switch request sets SHORT_SYMBOL, but the
+       scheduler, already switching, does not count it.
+     - minor
+     - The interface's outcome table states it.
+     - Not covered by a test.
+   * - F5
+     - An access set up 1 ns after ``core_rst_n`` falls waits at least one
+       cycle, since the register file sees the reset through its
+       synchronizer, where the interface promised no wait state.
+     - minor
+     - The interface gives up to two wait states within three ``pclk``
+       cycles of the fall.
+     - Not covered by a test.
+   * - F6
+     - A short symbol dropped first after a switch delays the complete
+       history to the fifth symbol, which the switch's muting text did not
+       allow for.
+     - minor
+     - Plan text qualified.
+     - Not covered by a test.
+   * - F7
+     - The register file sees the core idle before it sees the core out of
+       reset. An access waiting in that cycle is refused and, in the same
+       cycle, raises its request, which the core then serves, so a CANCELLER
+       write takes effect although it completed with ``apb_pslverr`` high.
+     - serious
+     - No request rises while the register file sees the core in reset.
+     - Not covered by a test.
+
+Found sound on the plan's own numbers: receive buffer reuse (the
+equalizer's last read 21,849 cycles after a store, the next write at least
+24,588 cycles after it), transmit buffer reuse (about 2,500 cycles between
+the last playout read and the next equalization write), the inverse
+transform's end against the playout at guard 1/4 (2,083 cycles early), the
+queue depth (at most six starts within 67,194 cycles with a complete symbol
+after each short one), ``pilot_step`` over one to four dropped symbols, a
+start on useful sample 0, a short symbol right after a reset or a switch or
+before a symbol one sample short, and an APB reset at each step of an access.

@@ -361,7 +361,8 @@ interface description (Changing the bandwidth):
    once the pilot history is complete again.
 
 Both oscillators must run through a switch. The neighbours must accept a
-gap of up to about 40 ns in ``rx_clk`` and ``tx_clk``.
+low phase of up to 40.4 ns in ``rx_clk`` and ``tx_clk``, which a reset that
+meets a switch gives, or both resets returning the clock to ``osc_a``.
 
 =============================================== ================================================ ======
 Netlist switch test                             Result                                           Run

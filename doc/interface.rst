@@ -14,6 +14,34 @@ The front end latches nothing of ours except on ``rx_clk``, and we sample
 rising edge of ``rx_clk``. ``rx_valid`` is high in one cycle of every 12.
 ``rx_sym_start`` and ``rx_guard`` are read only with ``rx_valid``.
 
+Count ``rx_valid`` samples from the current symbol's first useful sample as
+sample 0, let the next ``rx_sym_start`` come with sample *s*, and let *g* =
+64 << ``rx_guard`` be the guard read with it. The next symbol's useful part
+begins with sample *s* + *g*. The current symbol is short when *s* + *g* <
+2,048, because its 2,048 useful samples have not all arrived by then. At
+*s* + *g* = 2,048 the next useful part begins right after the 2,048th
+sample, and the symbol is complete. With a guard of 1/32 on the next
+symbol, for example, its ``rx_sym_start`` makes the current symbol short
+when it comes with sample 1,983 or earlier. A symbol one sample short, as a
+free-running oscillator gives, is finished from the next symbol's guard and
+is complete.
+
+An ``rx_sym_start`` is taken from the current symbol's useful sample 0 on.
+At *s* = 0 that sample is both the current symbol's useful sample 0 and the
+next symbol's first guard sample, and the current symbol is short. An
+``rx_sym_start`` is ignored while the current guard is still being counted,
+before useful sample 0. It is also ignored while eight symbols wait for
+their playout, which is when it comes less than 67,200 cycles after the
+eighth accepted start before it. Only two or more short symbols in a row
+can make eight wait. The symbol in progress then takes the ignored symbol's
+samples as its own, and since the pilot phase is then expected one symbol
+short, the phase is searched again and the transmitter stays muted until the
+pilot history is complete again.
+
+A short symbol is stored as it stands, counted in SYMBOL_COUNT and flagged
+in SHORT_SYMBOL, and then dropped (design specification, section
+Input-to-output delay).
+
 Transmit port
 -------------
 
@@ -47,7 +75,7 @@ BANDWIDTH
 Bits  Name   Access Reset   Meaning
 ===== ====== ====== ======= ===============================================================================
 0     PLAN   RW     0       write: plan to switch to (0: 8 MHz on ``osc_a``, 1: 7 MHz on ``osc_b``).
-                            read: the plan the switch is on
+                            read: the plan the switch is on, also after an APB reset alone
 8     BUSY   RO     0       a switch is in progress, or the core is in reset
 ===== ====== ====== ======= ===============================================================================
 
@@ -70,8 +98,8 @@ Bits  Name             Access            Reset   Meaning
 2     TX_ACTIVE        RO                0       the transmitter is sending symbols
 3     RX_FRAMED        RO                0       the framer follows the symbol starts
 5:4   PILOT_PHASE      RO                0       scattered-pilot phase of the current symbol (symbol number modulo 4)
-8     SHORT_SYMBOL     RO, clear on read 0       a short symbol has been stored since the last STATUS read (new in release 1.2)
-31:16 SYMBOL_COUNT     RO                0       stored symbols, wrapping
+8     SHORT_SYMBOL     RO, clear on read 0       a short symbol has been stored since the last STATUS read
+31:16 SYMBOL_COUNT     RO                0       stored symbols, short ones included, wrapping
 ===== ================ ================= ======= ==========================================================
 
 RX_FRAMED is high while the framer follows the symbol starts, and low after a
@@ -84,10 +112,13 @@ APB timing
 An access to ID, BANDWIDTH or an unused address has no wait state:
 ``apb_pready`` is high in the first access cycle. An access to CANCELLER or
 STATUS crosses into the core and back, so ``apb_pready`` stays low for a few
-cycles. With the core on either oscillator and ``pclk`` at 50 MHz the unit
-test measured 4 to 5 wait states, also for back-to-back accesses. During a clock switch the core clock stops for up to
-about 40 ns, which adds up to two wait states. Nothing else delays an
-access, and no access waits for a core in reset.
+cycles. With the core on either oscillator and ``pclk`` at 50 MHz, an access
+to CANCELLER or STATUS takes 4 to 5 wait states, and one more when it is set
+up right after another such access, because the handshake first returns to
+idle. During a clock switch the core clock stops for up to 40.4 ns, which
+adds up to two wait states. Apart from an access that waits for one cut by
+an APB reset (section Resets), nothing else delays an access, and no access
+waits for a core in reset.
 
 A transfer whose setup phase falls in the first two ``pclk`` cycles after
 ``apb_presetn`` rises is accepted with one or two extra wait states, because
@@ -102,13 +133,18 @@ A switch, as the system controller sees it:
    completes with no wait state and ``apb_pslverr`` low, and BUSY reads 1
    from the next access on.
 2. The core stops the current symbols, mutes the transmitter and holds the
-   framer, all on the old clock. Then the core clock, and with it ``rx_clk``
-   and ``tx_clk``, stays low for three to four cycles of the new oscillator
-   and restarts on it. No clock pulse is shortened.
+   framer, all on the old clock. The transmitter sends no sample later than
+   four core cycles after the write completes. Then the core clock, and with
+   it ``rx_clk`` and ``tx_clk``, stops and restarts on the new oscillator.
+   From the old clock's last fall to the first rise on the new oscillator it
+   stays low for 22.1 to 37.1 ns, three to four new periods counted from the
+   old clock's last rise. When a reset meets a switch, or both resets return
+   the clock to ``osc_a``, it stays low for up to 40.4 ns. No clock pulse is
+   shortened.
 3. PLAN reads the new plan within three ``pclk`` cycles of the new oscillator
-   taking over the core. BUSY stays 1 until the core has reported the switch complete and the
-   framer waits for the next ``rx_sym_start``, which is a few ``pclk`` cycles
-   later.
+   taking over the core. BUSY stays 1 until the core has reported the switch
+   complete and the framer waits for the next ``rx_sym_start``, within 10
+   ``pclk`` cycles of the new oscillator taking over the core.
 4. RX_FRAMED rises at the next ``rx_sym_start``, and transmission resumes once
    the pilot history is complete again.
 
@@ -123,38 +159,19 @@ complete.
 SHORT_SYMBOL
 ~~~~~~~~~~~~
 
-SHORT_SYMBOL is new in release 1.2. It tells the system controller that the
-framer has stored a short symbol since STATUS was last read. In release 1.1
-bit 8 of STATUS reads as zero.
-
-A symbol is short when the next symbol's useful part begins before all 2,048
-useful samples of the current symbol have arrived, because the front end's
-``rx_sym_start`` came early. Count ``rx_valid`` samples from the current
-symbol's first useful sample as sample 0, let the next ``rx_sym_start`` come
-with sample *s*, and let *g* = 64 << ``rx_guard`` be the guard read with it.
-The current symbol is short when *s* + *g* < 2,048. At *s* + *g* = 2,048 the
-next useful part begins right after the 2,048th sample, and the symbol is
-complete. With a guard of 1/32 on the next symbol, for example, its
-``rx_sym_start`` must come with sample 1,983 or earlier. A symbol one sample
-short, as a free-running oscillator gives, is finished from the next
-symbol's guard and is not short in this sense. An ``rx_sym_start`` that
-arrives while the framer still counts the current guard is ignored, so it
-cannot make a short symbol.
-
-The framer stores a short symbol as it stands and carries on with the next
-one. The store goes with the residual write of the sample that begins the
-next useful part, so it comes a few core cycles after that sample, once the
-canceller has returned its residual. SHORT_SYMBOL is set in the core cycle of
-the store and stays set until a STATUS read clears it. SYMBOL_COUNT counts a
-short symbol like any other, and the symbol shows downstream as a damaged
-one.
+SHORT_SYMBOL tells the system controller that the framer has stored a short
+symbol (section Receive port) since STATUS was last read. The store goes
+with the residual write of the sample that begins the next useful part, so
+it comes a few core cycles after that sample, once the canceller has
+returned its residual. SHORT_SYMBOL is set in the core cycle of the store
+and stays set until a STATUS read clears it.
 
 A STATUS read that the core serves returns SHORT_SYMBOL as it stood before
 that core cycle and clears it in the same cycle. If a short symbol is stored
 in that cycle too, the store wins. The read returns the earlier value and
-the flag stays set, so the next read returns 1. A STATUS write is ignored as
-before and does not clear the flag, and CANCELLER reads and writes leave it
-as well.
+the flag stays set, so the next read returns 1. A STATUS write is ignored
+and does not clear the flag, and CANCELLER reads and writes leave it as
+well.
 
 Where the flag meets a reset, a switch or a store, the outcome is:
 
@@ -165,27 +182,35 @@ short symbol stored before a waiting read is served   The read returns 1 and cle
 short symbol stored in the cycle that serves a read   The read returns the earlier value and the flag stays set.
 ``core_rst_n`` alone, in mid-traffic                  The flag is cleared at once. The symbol cut by the reset
                                                       is not stored and does not count as short.
-STATUS read in the first cycle after ``core_rst_n``   The read completes with ``apb_pslverr`` high, read data 0
-                                                      and no wait state, and the flag stays 0. The first read
-                                                      that the core serves afterwards returns 0 unless a short
-                                                      symbol has been stored since.
-STATUS read cut by ``core_rst_n``                     The reset clears the flag, and the read completes with
-                                                      ``apb_pslverr`` high.
+STATUS read just after ``core_rst_n`` rises           Set up in the first ``pclk`` cycle after the rise, the
+                                                      read completes with ``apb_pslverr`` high, read data 0
+                                                      and the wait states given under Resets, and the flag
+                                                      stays 0. The first read that the core serves afterwards
+                                                      returns 0 unless a short symbol has been stored since.
+STATUS read cut by ``core_rst_n``                     The reset clears the flag. The read completes with
+                                                      ``apb_pslverr`` high and read data 0, or, if the core
+                                                      served it just before the reset, with ``apb_pslverr``
+                                                      low and the word it served.
 ``apb_presetn`` alone                                 The flag keeps its value.
-STATUS read in the first cycle after ``apb_presetn``  The read is accepted with one or two extra wait states,
+STATUS read just after ``apb_presetn`` rises          Set up in the first ``pclk`` cycle after the rise, the
+                                                      read is accepted with one or two extra wait states, more
+                                                      while an access cut by the reset completes. It is
                                                       served by the core, returns the flag and clears it.
-STATUS read cut by ``apb_presetn``                    If the core has already served the read, the flag is
-                                                      cleared without being delivered. If not, the flag stays.
+STATUS read cut by ``apb_presetn``                    If the read had gone to the core, the core still serves
+                                                      it, and the flag is cleared without being delivered. If
+                                                      not, the flag stays.
 bandwidth switch in mid-symbol                        The flag keeps its value. The symbol in progress is
-                                                      dropped and does not set it.
+                                                      dropped and does not set it. A short store already
+                                                      on its way to the receive buffer in the cycle after
+                                                      the switch request still sets the flag, but
+                                                      SYMBOL_COUNT does not count it.
 STATUS read during a switch                           The read waits for the core clock, then returns the flag
                                                       and clears it.
 ===================================================== ==========================================================
 
-The system controller cannot tell the two outcomes of a read cut by an APB
-reset apart, so after an APB reset it should treat SHORT_SYMBOL as possibly
-lost. A short symbol whose flag was lost still shows downstream as a damaged
-symbol, and SYMBOL_COUNT still counts it.
+The system controller cannot tell whether a read cut by an APB reset had
+gone to the core, so after such a reset it should treat SHORT_SYMBOL as
+possibly lost. SYMBOL_COUNT still counts a short symbol whose flag was lost.
 
 A symbol cut by a core reset or by a switch is never stored, so it never
 counts as short. For a switch the framer is held and drops the symbol in
@@ -214,14 +239,30 @@ Both resets assert asynchronously and are released through a synchronizer in
 their own domain. The core domain leaves its reset on the second core clock
 edge after ``core_rst_n`` rises, and the register file sees this two to three
 ``pclk`` cycles later. Between the fall of ``core_rst_n`` and that moment,
-an access to CANCELLER or STATUS completes with ``apb_pslverr`` high and no
-wait state, including an access in the first cycle after the reset. An access
-that is already waiting when ``core_rst_n`` falls also completes with
-``apb_pslverr`` high, within about three ``pclk`` cycles. An access whose
-handshake meets the end of a core reset completes with ``apb_pslverr`` high
-and its write may or may not have taken effect. An access cut by an APB reset
-may or may not have taken effect in the core, which for a STATUS read means
-that SHORT_SYMBOL may have been cleared.
+an access to CANCELLER or STATUS completes with ``apb_pslverr`` high, after
+up to two wait states when it is set up within three ``pclk`` cycles of the
+fall, and with none after that. An access set up in the first ``pclk`` cycle
+after ``core_rst_n`` rises is such an access.
+
+An access to CANCELLER or STATUS that is already waiting when ``core_rst_n``
+falls completes within about three ``pclk`` cycles, with ``apb_pslverr``
+high and read data 0, unless its ``apb_pready`` is already high, in which
+case it completes normally at the next edge. If the core served it just before the reset, it can
+also complete as served, with ``apb_pslverr`` low and the whole read word.
+A write served just before the reset is undone, since the reset returns
+CANCELLER to its reset value. An access whose handshake meets the end of a core reset completes
+with ``apb_pslverr`` high, and its write may or may not have taken effect.
+
+An APB reset alone ends the transfer in progress without a response. The
+register file passes an access to CANCELLER or STATUS to the core at the
+end of the transfer's first access cycle, or later while the handshake is
+still busy with an earlier access. If ``apb_presetn`` falls after that, the
+core still serves the access once and whole, so a CANCELLER write takes
+effect and a STATUS read clears SHORT_SYMBOL without delivering it. If the
+reset comes before, the access has no effect. An access to CANCELLER or
+STATUS set up after the reset waits until the cut access has been served
+and the handshake is idle again, up to about eight ``pclk`` cycles from the
+fall of ``apb_presetn``, and then takes its usual wait states.
 
 At power-up both resets must be asserted while ``osc_a_clk``, ``osc_b_clk``
 and ``pclk`` run for at least 100 ns, so that the clock switch settles on

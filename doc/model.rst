@@ -60,8 +60,9 @@ only while output tick *m* is sent. The CANCELLER register stays at its reset
 values (ADAPT 1, STEP 16), except in a case whose folder holds
 ``canceller.hex``, a CANCELLER value that the bench writes before traffic.
 
-Resets, clock switches, register writes and input gaps (``rx_valid`` missing
-at a tick) are not modelled. The bench checks those runs by their properties.
+Resets, clock switches, register writes, input gaps (``rx_valid`` missing
+at a tick) and symbol starts that the framer ignores or that make a short
+symbol are not modelled. The bench checks those runs by their properties.
 
 Main received signal
 ~~~~~~~~~~~~~~~~~~~~

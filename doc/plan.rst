@@ -122,7 +122,11 @@ Each playout starts 67,200 cycles after its own ``rx_sym_start``. When the
 next playout starts before the current symbol has sent all its samples (the
 received symbol was one sample short), the current symbol is cut. When it
 starts later (a long symbol), the current symbol is extended cyclically with
-its first useful samples. Delay and output rate both stay constant.
+its first useful samples. Delay and output rate both stay constant. A short
+symbol (Haboob-ECR interface description, section Receive port) is
+dropped. Its playout slot, from its own playout start to the next, has
+``tx_valid`` low and no ``tx_sym_start``, and every complete symbol before
+and after it is sent with the same delay.
 
 Memories
 --------
@@ -136,10 +140,10 @@ use the bit mask, so a half word can be written alone.
 ========== ================================================================
 Instance   Contents
 ========== ================================================================
-u_rxbuf0   received symbols of even count
-u_rxbuf1   received symbols of odd count
-u_txbuf0   transmitted symbols of even count
-u_txbuf1   transmitted symbols of odd count
+u_rxbuf0   received symbols, in turn with u_rxbuf1
+u_rxbuf1   received symbols, in turn with u_rxbuf0
+u_txbuf0   transmitted symbols, in turn with u_txbuf1
+u_txbuf1   transmitted symbols, in turn with u_txbuf0
 u_weights  1,705 zero-forcing weights, two carriers a word, 853 words used
 u_pilots   newest and previous estimate at each of 569 pilot positions
 ========== ================================================================
@@ -187,11 +191,13 @@ Symbol timetable
 ----------------
 
 The shortest symbol (guard 1/32) is 2,112 samples, 25,344 cycles, and the
-longest (guard 1/4) 2,560 samples. Received symbols alternate between the two
-receive buffers, and symbol *n* is processed in transmit buffer *n* mod 2.
-While one receive buffer fills, the previous symbol is processed. Each pass
-starts at a fixed cycle counted from ``symbol_stored`` (the cycle that writes
-the symbol's last useful sample), whatever the length of the pass before it:
+longest (guard 1/4) 2,560 samples. Complete symbols alternate between the two
+receive buffers. A short symbol is dropped, so the symbol after it is written
+into the short one's buffer. The complete symbols also alternate between the
+two transmit buffers, each taking its buffer when its passes start. While one
+receive buffer fills, the previous symbol is processed. Each pass starts at a
+fixed cycle counted from ``symbol_stored`` (the cycle that writes the symbol's
+last useful sample), whatever the length of the pass before it:
 
 ============================ =========================== ========= ==============
 Pass                         Memories                    Start     Must end by
@@ -203,13 +209,27 @@ Equalization                 rx buffer, weights, tx buf  19,800    21,900
 Inverse transform            tx buffer                   21,900    34,400
 ============================ =========================== ========= ==============
 
-The receive buffer is free from 21,900 cycles, before the next symbol but one
-starts filling it at least 26,112 cycles after ``symbol_stored``. Playout of
-symbol *n* starts 67,200 cycles after its ``rx_sym_start``. At guard 1/4 the
-inverse transform ends by 30,720 + 34,400 = 65,120 cycles, 2,080 cycles
-early. At guard 1/32 the playout ends 67,200 + 25,344 = 92,544 cycles after
-the start, and symbol *n* + 2 is equalized into the same transmit buffer no
-earlier than 3 x 25,344 + 19,800 = 95,832, 3,288 cycles later.
+Complete symbols are stored at least 24,576 cycles (2,048 samples) apart, the
+closest case being a symbol that finishes from the next symbol's guard, so the
+timeline of one symbol, whose last pass starts at 21,900, ends before the next
+symbol's timeline starts. A receive buffer is free from 21,900 cycles after
+its symbol's store. The next symbol written into it begins its useful part
+only after the next complete symbol has been stored, at least 24,576 cycles
+after that store.
+
+Playout of a symbol starts 67,200 cycles after its ``rx_sym_start``. At
+guard 1/4 the inverse transform ends by 30,720 + 34,400 = 65,120 cycles
+after the start, 2,080 cycles early. For the transmit buffers, take
+processed symbols *n*, *m* and *p* in that order, with any short symbols
+between them, and let *T* be the ``rx_sym_start`` after *n*'s. *p* is
+equalized into *n*'s buffer, which *n*'s playout reads until the next
+playout starts, 67,200 cycles after *T*. *m* starts no earlier than *T*,
+and its useful part begins at least 64 samples after its start. Since *m*
+is complete, the next useful part begins at least 2,048 samples after
+*m*'s, so *p*'s useful part begins at least 25,344 cycles after *T*. *p* is
+stored 24,564 cycles after that and equalized 19,800 cycles after its
+store, so at least 69,708 cycles after *T*, 2,508 cycles after *n*'s
+playout has ended.
 
 Units
 -----
@@ -252,8 +272,8 @@ drives every request output to zero, and the top combines the requests of the
 units that share a memory with OR. The scheduler's timetable guarantees that
 at most one unit drives a memory in any cycle.
 
-``symbol_stored`` and every ``*_start`` are one-cycle pulses. ``abort`` stops
-a pass at once and returns the unit to idle.
+``symbol_stored``, ``symbol_short`` and every ``*_start`` are one-cycle
+pulses. ``abort`` stops a pass at once and returns the unit to idle.
 
 Framer
 ^^^^^^
@@ -268,12 +288,17 @@ A new symbol starts with ``rx_valid`` and ``rx_sym_start``. The framer drops
 the guard (64, 128, 256 or 512 samples) and then writes 2,048 useful samples,
 time sample *t* to half *t* div 1024 of word *t* mod 1024 of the buffer. When
 the next ``rx_sym_start`` comes before the last useful sample (a symbol one
-sample short), the framer still finishes its 2,048 samples, taking them from
-the next symbol's guard, while that symbol's guard is counted from its own
-start. A symbol that is still being written when the next symbol's useful
-part begins is stored as it stands. While ``framer_hold`` is high the framer writes nothing and waits for
-the next ``rx_sym_start``. It reports ``symbol_start`` with the guard and
-``symbol_stored`` with the buffer filled.
+sample short, for example), the framer goes on taking its samples from the
+next symbol's guard, while that symbol's guard is counted from its own
+start. A symbol that is still being written when the
+next symbol's useful part begins is short. It is stored as it stands and
+reported with ``symbol_short`` instead of ``symbol_stored``, and the next
+symbol is written into its buffer. The framer takes a start from the
+current symbol's useful sample 0 on, and ignores one while a guard is being
+counted or while ``playout_full`` is high. While ``framer_hold`` is high the
+framer writes nothing and waits for the next ``rx_sym_start``. It reports
+``symbol_start`` with the guard, and ``symbol_stored`` or ``symbol_short``
+with the buffer filled.
 
 Scheduler
 ^^^^^^^^^
@@ -281,24 +306,34 @@ Scheduler
 ``ecr_scheduler`` starts the passes at the fixed cycles of the timetable,
 selects the buffers each pass uses, starts each playout 67,200 cycles after
 its symbol's start, and mutes the transmitter while the pilot history is
-incomplete. For a clock switch it aborts every pass, mutes the transmitter,
-clears the pilot history, holds the framer and loads the new selection into
-the clock switch, all on the old clock, and releases the framer once the
-switch reports the new clock.
+incomplete. Its playout queue holds eight symbols, and ``playout_full`` stops
+the framer from taking a start while all eight wait. A short symbol is counted
+but starts no passes, so it is not transformed, estimated, equalized or
+transmitted. With the pilot pass the scheduler gives the estimator
+``pilot_step``, 1 plus the number of short symbols dropped since the last
+processed symbol, modulo 4, so the scattered-pilot phase is tracked across a
+dropped symbol. For a clock switch it aborts every pass, mutes the
+transmitter, clears the pilot history, holds the framer and loads the new
+selection into the clock switch, all on the old clock, and releases the framer
+once the switch reports the new clock.
 
 Pilot history and muting
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 After a reset or a clock switch the pilot history is empty. Each symbol whose
 pilot pass runs with the pilot phase found updates a quarter of the positions.
-The weights of a symbol are complete once every position holds at least one
-estimate, which is the fourth symbol after the flush. Symbols processed before
+A dropped short symbol updates none, so its quarter keeps older estimates,
+whose time extrapolation then assumes an age one period too small. On a static
+channel that changes nothing. The weights of a symbol are complete once every
+position holds at least one estimate, which is the fourth symbol after the
+flush when no short symbol is dropped in between. Symbols processed before
 that are not transmitted: their playout slots leave ``tx_valid`` low, and the
 canceller's taps hold while nothing is transmitted.
 
 During a clock switch the transmitter is muted at once, so ``tx_valid`` stays
 low from the switch request until the fourth symbol after the framer has
-found the first ``rx_sym_start`` on the new clock, and every pass in progress
+found the first ``rx_sym_start`` on the new clock, when no short symbol is
+dropped in between, and every pass in progress
 is abandoned. The forwarded clocks ``rx_clk`` and ``tx_clk`` stay low while
 the core clock is stopped between the two sides of the switch.
 
@@ -308,57 +343,13 @@ Registers and resets
 The register map, the APB timing and what each reset does alone are in the
 Haboob-ECR interface description, sections Registers and Resets.
 
-Release 1.2 change
-------------------
-
-Release 1.2 adds SHORT_SYMBOL at bit 8 of STATUS. It is set when the framer
-stores a symbol short, because the next symbol's useful part began before
-all 2,048 useful samples had arrived, and a STATUS read that the core serves
-clears it. In release 1.1 such a symbol showed only as a damaged symbol
-downstream, and the system controller could not see that the front end had
-started a symbol early. The field's behaviour, and its outcome where it
-meets a read, a reset or a switch, are in the Haboob-ECR interface
-description, section Registers.
-
-The field is a metal-only change, so its read path has to use registers that
-run 23's netlist already holds. Bit 8 has them in both domains. The core's
-read word register ``access_read_data[8]`` carries STEP's low bit for a
-CANCELLER read, and the ``pclk`` read register ``apb_prdata[8]`` carries
-BUSY for BANDWIDTH and already passes the core's bit 8 for a core read.
-STATUS bits 6, 7 and 13 to 15 lack them. Synthesis removed
-``access_read_data`` bits 6, 7, 13, 14 and 15 as constant zero, and
-``apb_prdata`` bits 6, 7, 13 and 15 have no register at all, so serving any
-of them would need a new flop in the read path. No spare flop runs on
-``pclk``, since every spare flop is clocked from the core clock's root, so
-no ``pclk`` register could be added. Bit 8 needs only one core flop for the
-flag and a change to the core's read word multiplexer. Bits 9 to 12 carry
-the rest of STEP and would serve as well, and the field takes the lowest of
-these bits.
-
-In the RTL, ``ecr_rx_framer`` gains the output ``symbol_short``, which is
-``symbol_stored`` while ``stored_buffer`` differs from ``fill_buffer``. A
-short symbol is stored with the first write of the next symbol, which goes
-to the other buffer, so the two differ only then. ``ecr_config_sync`` keeps
-the flag in ``short_symbol``, which ``symbol_short`` sets, a served STATUS
-read (``serve & access_status & ~access_write``) otherwise clears and the
-core reset resets, and places it at bit 8 of the STATUS word.
-
-The change is made with spare cells on release 1.1's layout. The frozen RTL
-and flow stay at release 1.1, so that they still rebuild run 23, and the RTL
-change is a patch applied to a copy of that RTL. The spare cells used are
-listed in the Haboob-ECR integration notes, section Spare cells, and the
-layout detail is in the change's run record.
-
 Release 1.3 derivative
 ----------------------
 
-Release 1.3 is release 1.2's function in a strip a fifth shorter, so that
-the chip has room east of the block for another one. The RTL, the bench,
-the ports, the clocks and every limit are release 1.2's. Only the outline
-and the layout change: the die keeps its height of 1,047.06 um and is at
-most 3,463,800 um2, 80% of run 23's. The floorplan is in section Release
-1.3 floorplan below. Releases 1.1 and 1.2 stay as they are and are still
-built from the same sources.
+The block is laid out in a strip a fifth shorter than run 23's, so that the
+chip has room east of the block for another one. The die keeps its height
+of 1,047.06 um and is at most 3,463,800 um2, 80% of run 23's. The floorplan
+is in section Release 1.3 floorplan below.
 
 .. include:: units/canceller.rst
 

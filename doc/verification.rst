@@ -716,15 +716,15 @@ A throwaway copy that forced the ``SCE`` input of ``u_equalizer.u_gate``
 low once shift began failed at the first clock edge after it, with ``SCE 0
 and GCLK 0 with CLK 0 in scan shift``.
 
-Release 1.2 bench
------------------
+SHORT_SYMBOL and short symbols
+------------------------------
 
-Release 1.2 adds STATUS.SHORT_SYMBOL. The frozen bench stays as it is, and
-``eco/short_symbol/tb.patch`` adds the flag's checks to the copy that the
-release's sign-off configuration runs, beside the RTL patch. The patch was
-written from the interface description's SHORT_SYMBOL section and does not
-reach inside the design. Every STATUS check of the frozen bench expects bit
-8 low, and the twelve runs keep their names.
+The bench checks STATUS.SHORT_SYMBOL, dropped short symbols and the
+register handshake under a reset of one domain. These checks were written
+from the interface description's sections Receive port, SHORT_SYMBOL and
+Resets, and do not reach inside the design. Every STATUS check of a run
+with complete symbols only expects bit 8 low, and the twelve runs keep
+their names.
 
 ================ ===============================================================
 Run              What it adds
@@ -743,35 +743,103 @@ Run              What it adds
                  store's own cycle leaves it set for the second read
 ``core_reset``   a short symbol, then a core reset in mid-symbol: the read in
                  the first ``pclk`` cycle after the reset gets ``apb_pslverr``
-                 with data 0 and no wait state, later reads return 0, and the
-                 symbol after the reset, whose useful part begins 1,000 samples
-                 after the cut one's, does not set the flag
+                 with data 0, later reads return 0, and the symbol after the
+                 reset, whose useful part begins 1,000 samples after the cut
+                 one's, does not set the flag
 ``apb_reset``    a short symbol returned across an APB reset by a read in the
                  first cycle after it, with one or two more wait states than
                  the interface's four to five, and a second short symbol whose
                  read an APB reset cuts; the flag then reads 1 or 0 and the
                  read after it 0
-``both_resets``  a short symbol before both resets; the flag reads 0 after them
+``both_resets``  a short symbol before both resets, after which the flag reads
+                 0, and then the short-symbol streams below
 ``switch``       a symbol cut short by the traffic, then a third switch 1,750
-                 samples into the next symbol's useful part while the short one
-                 is equalized; the flag survives the switch, reads 1 then 0, and
-                 the symbol cut by the switch does not set it
+                 samples into the next symbol's useful part; the flag survives
+                 the switch, reads 1 then 0, and the symbol cut by the switch
+                 does not set it
 ================ ===============================================================
 
-On the patched RTL all 18 items of sign-off's bench pass, and its coverage
-reaches 99.89% of lines and 99.78% of branches. Sign-off's mutant check on
-the patched RTL catches 29 of 30 mutants and 20 of 20 in control logic, the
-one left being mutant 28 above. Its draw holds no mutant in the few lines
-that release 1.2 adds, so ``make short-symbol-mutants``
-(``tests/short_symbol/run``) builds eleven of our own into copies of the
-patched RTL and runs the seven runs that read STATUS on each:
+After both resets ``both_resets`` writes CANCELLER with ADAPT 0, turns the
+bench's coupling off and plays the ``func7`` case again with symbols cut
+short or started early:
+
+* symbol 5 with the next start on its useful sample 1,608, the case that
+  once corrupted symbols 3 and 4,
+* a short symbol at guard 1/16 stored 400 samples early and one at guard
+  1/8 stored 700 samples early,
+* a start on the first useful sample of a symbol at guard 1/8 (its 257th
+  sample) and again at guard 1/4 (its 513th),
+* starts 64 samples apart until one finds eight symbols waiting, which must
+  be ignored, with its symbol played whole.
+
+Symbols 3 and 4 are compared bit for bit with the case's expected output.
+They are received before anything is sent, so ADAPT and the coupling cannot
+change them. Every symbol that is played must start exactly 67,200 cycles
+after its own start, send all its samples, carry a guard equal to the end
+of its useful part and reach 25 dB of MER against its input. Clean symbols
+reach 33.7 to 36.5 dB, and corrupted ones 10.2 dB or less. The slot of every
+dropped symbol must have no ``tx_valid`` and no ``tx_sym_start``, and STATUS
+is read after every short store for SHORT_SYMBOL and SYMBOL_COUNT. The run
+takes 4.6 s instead of 0.7 s.
+
+On the RTL before the short-symbol change, this phase failed with lines
+such as ``symbol 3 after both resets: 64 of 64 guard samples differ from
+the end of its useful part``, ``symbol 4 after both resets: MER -33.2 dB
+against its input``, ``short symbol 5, next start at its sample 1,608: its
+slot has tx_valid high in 1672 and tx_sym_start in 1 of 1672 output ticks``,
+``STATUS.SHORT_SYMBOL 0 once the useful part after symbol P at guard 1/8
+begins, expected 1`` and ``symbol Q, started on the first useful sample of P
+at guard 1/8: no tx_sym_start at output tick 35028``.
+
+Resets at the serving edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A zero-delay run cannot show a reset that falls inside a register's setup
+and hold window, so ``tests/unit/clocking/tb_access_reset.sv`` runs three
+copies of the register file and the core's register handshake side by side
+in Icarus. One reset falls 1 ps before the edge in question in the first
+copy, in the same time step in the second and 1 ps after it in the third. A
+flop that the copies load differently at that edge may take any copy's
+value, and every mix must be an allowed outcome. Trials put an APB reset at
+the edge that takes a CANCELLER write's setup phase and at core edges 1 to 5
+after ``access_request``, a core reset at ``pclk`` edges 1 to 9 after a
+STATUS read's setup phase, and an APB reset across a STATUS read while
+SHORT_SYMBOL is set. A cut CANCELLER write must leave 0x0000_1001 or
+0x0000_0801, and a read must complete whole with ``apb_pslverr`` low, or
+with ``apb_pslverr`` high and data 0.
+
+The mix is taken over the register file's response flops, ``apb_pready``,
+``apb_pslverr`` and the read word register, since ``apb_prdata`` is that
+register forced to zero by ``apb_pslverr`` and has no flops of its own. The
+first version of the bench mixed the port's bits instead. It failed on the
+mended RTL with a mix of one copy's ``apb_pslverr`` and another copy's
+forced data, which no circuit can produce, and was corrected to the flops.
+
+On the RTL before the change the bench failed with ``APB reset at core edge
+3 after access_request: the core can load CANCELLER 0x00001801`` and ``core
+reset at pclk edge 4 after the STATUS setup phase: the read can complete
+with pslverr 0 and data other than 0xb6db013f``. The corrected bench fails
+in the same way on a copy of the mended RTL whose read word register again
+takes the error level per bit. It does not catch a copy whose response
+register in the core opens its clock gate in reset again, since no trial
+puts a core edge inside the window of the response edge. No trial covers a
+request raised while the register file still sees the core in reset.
+
+SHORT_SYMBOL mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant draw takes no mutant from the few lines of the
+SHORT_SYMBOL logic, so ``make short-symbol-mutants``
+(``tests/short_symbol/run``) builds eleven of our own into copies of the RTL
+and runs the seven runs that read STATUS on each. A framer mutant that
+survives them also runs the framer's unit bench.
 
 ======== ============================================================ ==============================
 Mutant   Change                                                       Caught by
 ======== ============================================================ ==============================
 1        every store sets the flag                                    every run
-2        buffer comparison inverted                                   every run
-3        flag set on the buffer comparison alone                      ``workload`` and four more
+2        the flag on a complete store instead of a short one          every run
+3        the flag's store pulse without its write qualifier           the framer's unit bench
 4        a STATUS write clears the flag                               ``guards``
 5        a CANCELLER read clears the flag                             ``guards``
 6        a read clears the flag before the core serves it             ``drift``
@@ -782,12 +850,10 @@ Mutant   Change                                                       Caught by
 11       flag at bit 9                                                ``guards`` and three more
 ======== ============================================================ ==============================
 
-The patched bench on the unpatched RTL fails ``guards``, ``drift``,
-``apb_reset`` and ``switch`` (sign-off's bench, 14 of 18 items), and the
-mutant script run with the unpatched RTL as its mutant 0 fails on
-``guards``. The release's gate simulation, scan shift simulation and
-netlist switch test on the changed netlist are in the record of the change
-and in the release notes.
+Mutant 3 differs from the RTL only when ``framer_hold`` rises in the four
+cycles between the sample that begins the next useful part and its write,
+which no top-level run can time. The framer's unit bench has that case and
+fails on it with ``stored without a symbol``.
 
 Checks and proofs beside the runs
 ---------------------------------
@@ -834,10 +900,10 @@ unlisted net left unrouted     release 1.2 change stage           ``fill_buffer`
 every changed net routed       ``eco/short_symbol/splice.py``,    the connected database given as the
 before it is copied            release 1.2 change stage           scratch one, whose nets have no wire
 the two layouts differ         ``eco/short_symbol/close_up.py``   run 23's GDS given as both layouts
-a derivative's outline, gaps,  ``scripts/check_floorplan.py`` with run 23's placement checked against the
-middle gap and utilization     the derivative's settings, ``make  derivative's settings (outline, gaps,
-                               ci`` and ``make signoff``          middle gap and utilization fail)
-a derivative's pin places      ``scripts/check_lef_pins.py`` with run 23's LEF held to the derivative's
+the compact outline, gaps,     ``scripts/check_floorplan.py``,    run 23's placement checked against the
+middle gap and utilization     ``make ci`` and ``make signoff``   compact settings (outline, gaps,
+                                                                  middle gap and utilization fail)
+the compact pin places         ``scripts/check_lef_pins.py`` with run 23's LEF held to the compact
                                its section of the notes           table, ``rx_clk`` 40.32 um off
 GDS equal but for its dates    ``scripts/gds_digest.py``          a stream cut after 1,000 bytes
 ============================== ================================== ===========================================

@@ -1,8 +1,10 @@
 // APB register file on pclk. ID and BANDWIDTH answer with no wait state.
-// CANCELLER and STATUS live in the core, so an access to them raises
-// access_request to ecr_config_sync and holds apb_pready low until the core's
-// idle level falls. A bandwidth change is a second four-phase request, and
-// BUSY stays set until its idle level has fallen and risen again.
+// CANCELLER and STATUS live in the core, so an access to them loads the access
+// fields, then raises access_request to ecr_config_sync and holds apb_pready
+// low until the core's idle level falls. A request and its fields outlive an
+// APB reset alone, so the core serves a cut access once and whole. A bandwidth
+// change is a second four-phase request, and BUSY stays set until its idle
+// level has fallen and risen again.
 module ecr_apb_regs (
   input  logic        clock,
   input  logic        reset_n,
@@ -50,6 +52,10 @@ module ecr_apb_regs (
   logic busy;
   logic bandwidth_write;
   logic core_wait;
+  logic fields_loaded;
+  logic access_owned;
+  logic load_fields;
+  logic raise_request;
   logic respond_local;
   logic respond_refused;
   logic respond_core;
@@ -57,6 +63,7 @@ module ecr_apb_regs (
   logic fields_clock;
   logic read_clock;
   logic [31:0] local_read_data;
+  logic [31:0] read_data;
 
   // These synchronizers have no reset, so they show the core's state in the
   // first pclk cycle after an APB reset.
@@ -99,8 +106,8 @@ module ecr_apb_regs (
 
   // Responses
   assign respond_local = start & ~select_core;
-  assign respond_refused = ~core_running & ((start & select_core) | (core_wait & ~access_request));
-  assign respond_core = core_wait & access_request & ~access_idle_seen;
+  assign respond_refused = ~core_running & ((start & select_core) | (core_wait & ~access_owned));
+  assign respond_core = access_owned & access_request & ~access_idle_seen;
   assign respond = respond_local | respond_refused | respond_core;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -124,44 +131,75 @@ module ecr_apb_regs (
     .gated_clock(read_clock)
   );
 
+  // The core's error level enters one register alone, apb_pslverr, and the
+  // read data port is forced to zero by it. Sampled into every data register,
+  // a level that a core reset raises near the edge could split the word.
   always_ff @(posedge read_clock or negedge reset_n) begin
     if (!reset_n) begin
-      apb_prdata <= 32'd0;
+      read_data <= 32'd0;
     end else if (respond_local) begin
-      apb_prdata <= local_read_data;
-    end else if (respond_core && !access_error) begin
-      apb_prdata <= access_read_data;
+      read_data <= local_read_data;
+    end else if (respond_core) begin
+      read_data <= access_read_data;
     end else begin
-      apb_prdata <= 32'd0;
+      read_data <= 32'd0;
     end
   end
 
+  assign apb_prdata = apb_pslverr ? 32'd0 : read_data;
+
   // Core register access
+  // The fields are loaded at least one cycle before the request rises, and
+  // only while no request is up, so an APB reset at either edge leaves the
+  // core a request with whole fields or none. A request left by an APB reset
+  // still completes in the core, and access_owned keeps a new access from
+  // taking its response. No request rises while the core is seen in reset,
+  // where the access is refused instead.
+  assign load_fields = (start | core_wait) & select_core & ~fields_loaded & ~access_request;
+  assign raise_request = core_wait & fields_loaded & ~access_owned & ~access_request & access_idle_seen & core_running;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       core_wait <= 1'b0;
-      access_request <= 1'b0;
+      fields_loaded <= 1'b0;
+      access_owned <= 1'b0;
     end else if (respond_refused || respond_core) begin
       core_wait <= 1'b0;
+      fields_loaded <= 1'b0;
+      access_owned <= 1'b0;
+    end else begin
+      if (start && select_core) begin
+        core_wait <= 1'b1;
+      end
+      if (load_fields) begin
+        fields_loaded <= 1'b1;
+      end
+      if (raise_request) begin
+        access_owned <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_both_n) begin
+    if (!reset_both_n) begin
       access_request <= 1'b0;
-    end else if (start && select_core) begin
-      core_wait <= 1'b1;
-    end else if (core_wait && !access_request && access_idle_seen) begin
+    end else if (access_request && !access_idle_seen) begin
+      access_request <= 1'b0;
+    end else if (raise_request) begin
       access_request <= 1'b1;
     end
   end
 
-  // Held stable while access_request is high
   ecr_clock_gate u_fields_gate (
     .clock(clock),
-    .enable(start & select_core),
+    .enable(load_fields),
     .test_enable(test_enable),
-    .reset_n(reset_n),
+    .reset_n(reset_both_n),
     .gated_clock(fields_clock)
   );
 
-  always_ff @(posedge fields_clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge fields_clock or negedge reset_both_n) begin
+    if (!reset_both_n) begin
       access_write <= 1'b0;
       access_status <= 1'b0;
       write_adapt <= 1'b0;

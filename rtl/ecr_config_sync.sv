@@ -4,7 +4,9 @@
 // acknowledge goes back as an idle level that is low while a request has been
 // served and is still high. A core reset forces both idle levels low and the
 // access error high, so a request caught by the reset completes with an error
-// and is not served a second time after the reset.
+// and is not served a second time after the reset. SHORT_SYMBOL is set by a
+// short symbol's store and cleared by a STATUS read that is served here,
+// with the store winning when both fall in one cycle.
 module ecr_config_sync (
   input  logic        clock,
   input  logic        reset_n,
@@ -31,6 +33,7 @@ module ecr_config_sync (
   input  logic        history_complete,
   input  logic        tx_active,
   input  logic        framed,
+  input  logic        symbol_short,
   input  logic [1:0]  pilot_phase,
   input  logic [15:0] symbol_count
 );
@@ -39,6 +42,8 @@ module ecr_config_sync (
   logic switch_request_seen;
   logic serve;
   logic canceller_write;
+  logic status_read;
+  logic short_symbol;
   logic switch_start;
   logic switch_waiting;
   logic response_clock;
@@ -57,6 +62,7 @@ module ecr_config_sync (
   // Register access
   assign serve = access_request_seen & access_idle;
   assign canceller_write = serve & access_write & ~access_status;
+  assign status_read = serve & ~access_write & access_status;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -83,14 +89,28 @@ module ecr_config_sync (
     end
   end
 
-  assign canceller_word = {19'd0, step_shift, 7'd0, adapt_enable};
-  assign status_word = {symbol_count, 10'd0, pilot_phase, framed, tx_active, history_complete, pilot_locked};
+  // SHORT_SYMBOL
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      short_symbol <= 1'b0;
+    end else if (symbol_short) begin
+      short_symbol <= 1'b1;
+    end else if (status_read) begin
+      short_symbol <= 1'b0;
+    end
+  end
 
+  assign canceller_word = {19'd0, step_shift, 7'd0, adapt_enable};
+  assign status_word = {symbol_count, 7'd0, short_symbol, 2'd0, pilot_phase, framed, tx_active, history_complete, pilot_locked};
+
+  // The read word holds through a core reset, so that a response the
+  // register file takes as the reset falls is whole. Its gate therefore
+  // stays closed in reset, and the word has no reset of its own.
   ecr_clock_gate u_response_gate (
     .clock(clock),
     .enable(serve),
     .test_enable(test_enable),
-    .reset_n(reset_n),
+    .reset_n(1'b1),
     .gated_clock(response_clock)
   );
 

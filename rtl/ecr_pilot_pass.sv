@@ -2,7 +2,8 @@
 // positions from the receive buffer, strips the PRBS sign, reduces each bin to
 // one of eight phase points and correlates it with the previous position of
 // the same grid, giving one correlation per candidate scattered-pilot phase.
-// The largest one is checked against the tracked phase, and a second sweep
+// The largest one is checked against the tracked phase, advanced by one for
+// each symbol since the last pass, dropped ones included, and a second sweep
 // writes the sign-stripped estimate as the newest of the chosen phase's
 // positions, moving the old newest estimate to previous.
 module ecr_pilot_pass (
@@ -11,6 +12,7 @@ module ecr_pilot_pass (
   input  logic        start,
   input  logic        abort,
   input  logic        history_clear,
+  input  logic [1:0]  pilot_step,
   output logic        done,
   output logic        pilot_locked,
   output logic [1:0]  pilot_phase,
@@ -265,7 +267,7 @@ module ecr_pilot_pass (
   // tracking
   logic [1:0] expected;
 
-  assign expected = pilot_phase + 2'd1;
+  assign expected = pilot_phase + pilot_step;
 
   always_comb begin
     next_phase = detected;

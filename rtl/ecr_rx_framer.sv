@@ -2,8 +2,10 @@
 // canceller. The framer follows rx_sym_start, drops the guard and tags the
 // 2,048 useful samples of each symbol with their buffer address; the residual
 // that returns CANCEL_LATENCY cycles later is written with that tag. A symbol
-// that is short finishes from the next symbol's guard, whose own guard count
-// runs from its start meanwhile.
+// that lacks a few samples finishes from the next symbol's guard, whose own
+// guard count runs from its start meanwhile. A symbol still being written when
+// the next useful part begins is short: it is reported by symbol_short instead
+// of symbol_stored, and the next symbol overwrites its buffer.
 module ecr_rx_framer #(
   parameter int CANCEL_LATENCY = 4
 ) (
@@ -16,6 +18,7 @@ module ecr_rx_framer #(
   input  logic [11:0] rx_i,
   input  logic [11:0] rx_q,
   input  logic        framer_hold,
+  input  logic        playout_full,
   output logic        sample_valid,
   output logic [11:0] sample_i,
   output logic [11:0] sample_q,
@@ -25,6 +28,7 @@ module ecr_rx_framer #(
   output logic        symbol_start,
   output logic [1:0]  symbol_guard,
   output logic        symbol_stored,
+  output logic        symbol_short,
   output logic        stored_buffer,
   output logic        fill_buffer,
   output logic        framed,
@@ -93,9 +97,11 @@ module ecr_rx_framer #(
   logic        old_complete;
   logic [8:0]  guard_length_less_one;
 
+  // A start on the sample that begins the useful part is taken, since the
+  // guard has been counted by then.
   assign sample_event = port_valid & !framer_hold;
-  assign accept_start = sample_event & port_start & !guard_pending;
   assign begin_useful = sample_event & guard_pending & guard_remaining == 9'd0;
+  assign accept_start = sample_event & port_start & (!guard_pending | begin_useful) & !playout_full;
   assign write_old = sample_event & writing & !begin_useful;
   assign old_complete = write_old & useful_index == LAST_USEFUL;
   assign guard_length_less_one = 9'((10'd64 << port_guard) - 10'd1);
@@ -107,6 +113,7 @@ module ecr_rx_framer #(
   logic [10:0] tag_index;
   logic        tag_buffer;
   logic        tag_stored;
+  logic        tag_short;
   logic        tag_stored_buffer;
 
   ecr_clock_gate u_frame_gate (
@@ -131,6 +138,7 @@ module ecr_rx_framer #(
       tag_index <= '0;
       tag_buffer <= 1'b0;
       tag_stored <= 1'b0;
+      tag_short <= 1'b0;
       tag_stored_buffer <= 1'b0;
     end else if (framer_hold) begin
       framed <= 1'b0;
@@ -139,6 +147,7 @@ module ecr_rx_framer #(
       next_buffer <= 1'b0;
       tag_write <= 1'b0;
       tag_stored <= 1'b0;
+      tag_short <= 1'b0;
     end else if (sample_event) begin
       if (accept_start) begin
         framed <= 1'b1;
@@ -151,26 +160,31 @@ module ecr_rx_framer #(
         guard_remaining <= guard_remaining - 9'd1;
       end
 
+      // The buffer of a short symbol is free, since the scheduler drops it
       if (begin_useful) begin
         writing <= 1'b1;
         useful_index <= 11'd1;
-        writing_buffer <= next_buffer;
-        next_buffer <= !next_buffer;
+        if (!writing) begin
+          writing_buffer <= next_buffer;
+          next_buffer <= !next_buffer;
+        end
       end else if (write_old) begin
         writing <= !old_complete;
         useful_index <= useful_index + 11'd1;
       end
 
       // A symbol that is still writing when the next one's useful part
-      // begins is stored as it stands, so each start has its stored pulse.
+      // begins is stored short, so each start has its stored or short pulse.
       tag_write <= write_old | begin_useful;
       tag_index <= begin_useful ? 11'd0 : useful_index;
-      tag_buffer <= begin_useful ? next_buffer : writing_buffer;
-      tag_stored <= old_complete | (begin_useful & writing);
+      tag_buffer <= begin_useful & !writing ? next_buffer : writing_buffer;
+      tag_stored <= old_complete;
+      tag_short <= begin_useful & writing;
       tag_stored_buffer <= writing_buffer;
     end else if (residual_valid) begin
       tag_write <= 1'b0;
       tag_stored <= 1'b0;
+      tag_short <= 1'b0;
     end
   end
 
@@ -209,6 +223,7 @@ module ecr_rx_framer #(
       write_high <= 1'b0;
       write_sample <= '0;
       symbol_stored <= 1'b0;
+      symbol_short <= 1'b0;
       stored_buffer <= 1'b0;
       fill_buffer <= 1'b0;
     end else begin
@@ -219,7 +234,8 @@ module ecr_rx_framer #(
       write_high <= write_request & tag_index[10];
       write_sample <= write_request ? {residual_q, residual_i} : '0;
       symbol_stored <= write_request & tag_stored;
-      if (write_request & tag_stored) begin
+      symbol_short <= write_request & tag_short;
+      if (write_request & (tag_stored | tag_short)) begin
         stored_buffer <= tag_stored_buffer;
       end
       if (framer_hold) begin

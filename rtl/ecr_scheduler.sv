@@ -1,9 +1,11 @@
 // Symbol scheduler. Each symbol_start enters a playout queue with its due
-// cycle, guard and transmit buffer; the head leaves as playout_start when the
-// free-running cycle count reaches its due cycle. Each symbol_stored starts a
-// timeline that issues the pass starts at fixed offsets and decides at the
-// weights pass whether the symbol is transmitted. A plan request aborts and
-// flushes everything, mutes, holds the framer and loads the clock switch.
+// cycle and guard; the head leaves as playout_start when the free-running
+// cycle count reaches its due cycle. Each symbol_stored starts a timeline that
+// issues the pass starts at fixed offsets, gives the symbol the next transmit
+// buffer and decides at the weights pass whether it is transmitted. A short
+// symbol is dropped, so its entry keeps its transmit flag low. A plan request
+// aborts and flushes everything, mutes, holds the framer and loads the clock
+// switch.
 module ecr_scheduler (
   input  logic        clock,
   input  logic        reset_n,
@@ -11,6 +13,7 @@ module ecr_scheduler (
   input  logic        symbol_start,
   input  logic [1:0]  symbol_guard,
   input  logic        symbol_stored,
+  input  logic        symbol_short,
   input  logic        stored_buffer,
   input  logic        history_complete,
   input  logic        pilot_locked,
@@ -31,6 +34,8 @@ module ecr_scheduler (
   output logic        equalize_start,
   output logic        ifft_start,
   output logic        abort,
+  output logic        playout_full,
+  output logic [1:0]  pilot_step,
   output logic        history_clear,
   output logic        process_rx_buffer,
   output logic        process_tx_buffer,
@@ -97,32 +102,39 @@ module ecr_scheduler (
 
   // Playout queue
 
+  // Eight entries cover every stream with a complete symbol after each short
+  // one, which has at most six starts within PLAYOUT_OFFSET. The framer
+  // ignores a start while the queue is full.
   logic [16:0] now;
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
-  logic [2:0]  stored_pointer;
-  logic        start_parity;
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic [3:0]  stored_pointer;
+  logic        process_parity;
+  logic [1:0]  dropped_count;
   logic        push;
   logic        pop;
   logic        take_stored;
+  logic        take_short;
   logic        decide;
-  logic [1:0]  processing_entry;
+  logic [2:0]  processing_entry;
 
-  logic [16:0] entry_due [4];
-  logic [1:0]  entry_guard [4];
-  logic        entry_buffer [4];
-  logic        entry_transmit [4];
+  logic [16:0] entry_due [8];
+  logic [1:0]  entry_guard [8];
+  logic        entry_buffer [8];
+  logic        entry_transmit [8];
 
-  assign push = symbol_start & !switching & !flush & (write_pointer - read_pointer) != 3'd4;
-  assign pop = read_pointer != write_pointer & entry_due[read_pointer[1:0]] == now;
+  assign playout_full = (write_pointer - read_pointer) == 4'd8;
+  assign push = symbol_start & !switching & !flush & !playout_full;
+  assign pop = read_pointer != write_pointer & entry_due[read_pointer[2:0]] == now;
   assign take_stored = symbol_stored & !switching & !flush & stored_pointer != write_pointer;
+  assign take_short = symbol_short & !switching & !flush & stored_pointer != write_pointer;
   assign decide = weights_start;
 
   logic entry_clock;
 
   ecr_clock_gate u_entry_gate (
     .clock       (clock),
-    .enable      (push | decide),
+    .enable      (push | take_stored | decide),
     .test_enable (test_enable),
     .reset_n(reset_n),
     .gated_clock (entry_clock)
@@ -130,10 +142,12 @@ module ecr_scheduler (
 
   always_ff @(posedge entry_clock) begin
     if (push) begin
-      entry_due[write_pointer[1:0]] <= now + PLAYOUT_OFFSET;
-      entry_guard[write_pointer[1:0]] <= symbol_guard;
-      entry_buffer[write_pointer[1:0]] <= start_parity;
-      entry_transmit[write_pointer[1:0]] <= 1'b0;
+      entry_due[write_pointer[2:0]] <= now + PLAYOUT_OFFSET;
+      entry_guard[write_pointer[2:0]] <= symbol_guard;
+      entry_transmit[write_pointer[2:0]] <= 1'b0;
+    end
+    if (take_stored) begin
+      entry_buffer[stored_pointer[2:0]] <= process_parity;
     end
     if (decide) begin
       entry_transmit[processing_entry] <= history_complete;
@@ -146,7 +160,8 @@ module ecr_scheduler (
       write_pointer <= '0;
       read_pointer <= '0;
       stored_pointer <= '0;
-      start_parity <= 1'b0;
+      process_parity <= 1'b0;
+      dropped_count <= '0;
       playout_start <= 1'b0;
       playout_buffer <= 1'b0;
       playout_transmit <= 1'b0;
@@ -158,21 +173,27 @@ module ecr_scheduler (
         write_pointer <= '0;
         read_pointer <= '0;
         stored_pointer <= '0;
-        start_parity <= 1'b0;
+        process_parity <= 1'b0;
+        dropped_count <= '0;
       end else begin
         if (push) begin
-          write_pointer <= write_pointer + 3'd1;
-          start_parity <= !start_parity;
+          write_pointer <= write_pointer + 4'd1;
         end
         if (pop) begin
-          read_pointer <= read_pointer + 3'd1;
-          playout_buffer <= entry_buffer[read_pointer[1:0]];
-          playout_transmit <= entry_transmit[read_pointer[1:0]];
-          playout_guard <= entry_guard[read_pointer[1:0]];
+          read_pointer <= read_pointer + 4'd1;
+          playout_buffer <= entry_buffer[read_pointer[2:0]];
+          playout_transmit <= entry_transmit[read_pointer[2:0]];
+          playout_guard <= entry_guard[read_pointer[2:0]];
         end
         // A symbol still unstored at its playout is skipped
-        if (take_stored | (pop & stored_pointer == read_pointer)) begin
-          stored_pointer <= stored_pointer + 3'd1;
+        if (take_stored | take_short | (pop & stored_pointer == read_pointer)) begin
+          stored_pointer <= stored_pointer + 4'd1;
+        end
+        if (take_stored) begin
+          process_parity <= !process_parity;
+          dropped_count <= '0;
+        end else if (take_short) begin
+          dropped_count <= dropped_count + 2'd1;
         end
       end
     end
@@ -188,6 +209,7 @@ module ecr_scheduler (
       timeline_active <= 1'b0;
       timeline_count <= '0;
       processing_entry <= '0;
+      pilot_step <= 2'd1;
       process_rx_buffer <= 1'b0;
       process_tx_buffer <= 1'b0;
       fft_start <= 1'b0;
@@ -210,13 +232,16 @@ module ecr_scheduler (
       weights_start <= timeline_active & timeline_count == WEIGHTS_OFFSET - 15'd1;
       equalize_start <= timeline_active & timeline_count == EQUALIZE_OFFSET - 15'd1;
       ifft_start <= timeline_active & timeline_count == IFFT_OFFSET - 15'd1;
-      if (symbol_stored & !switching) begin
+      if ((symbol_stored | symbol_short) & !switching) begin
         symbol_count <= symbol_count + 16'd1;
       end
+      // Complete symbols are stored at least 24,576 cycles apart, so a
+      // timeline always ends before the next one starts.
       if (take_stored) begin
         timeline_active <= 1'b1;
         timeline_count <= '0;
-        processing_entry <= stored_pointer[1:0];
+        processing_entry <= stored_pointer[2:0];
+        pilot_step <= dropped_count + 2'd1;
         process_rx_buffer <= stored_buffer;
       end else if (timeline_active) begin
         timeline_active <= timeline_count != IFFT_OFFSET - 15'd1;

@@ -94,6 +94,7 @@ module haboob_ecr #(
   logic        history_complete;
   logic        tx_active;
   logic        framed;
+  logic        symbol_short;
   logic [15:0] symbol_count;
 
   logic        apb_clock;
@@ -177,6 +178,7 @@ module haboob_ecr #(
     .history_complete (history_complete),
     .tx_active        (tx_active),
     .framed           (framed),
+    .symbol_short     (symbol_short),
     .pilot_phase      (pilot_phase),
     .symbol_count     (symbol_count)
   );
@@ -201,6 +203,8 @@ module haboob_ecr #(
   logic        stored_buffer;
   logic        fill_buffer;
   logic        framer_hold;
+  logic        playout_full;
+  logic [1:0]  pilot_step;
   logic        store_enable;
   logic        store_write;
   logic [9:0]  store_address;
@@ -217,6 +221,7 @@ module haboob_ecr #(
     .rx_i           (rx_i),
     .rx_q           (rx_q),
     .framer_hold    (framer_hold),
+    .playout_full   (playout_full),
     .sample_valid   (sample_valid),
     .sample_i       (sample_i),
     .sample_q       (sample_q),
@@ -226,6 +231,7 @@ module haboob_ecr #(
     .symbol_start   (symbol_start),
     .symbol_guard   (symbol_guard),
     .symbol_stored  (symbol_stored),
+    .symbol_short   (symbol_short),
     .stored_buffer  (stored_buffer),
     .fill_buffer    (fill_buffer),
     .framed         (framed),
@@ -299,6 +305,7 @@ module haboob_ecr #(
     .symbol_start      (symbol_start),
     .symbol_guard      (symbol_guard),
     .symbol_stored     (symbol_stored),
+    .symbol_short      (symbol_short),
     .stored_buffer     (stored_buffer),
     .history_complete  (history_complete),
     .pilot_locked      (pilot_locked),
@@ -319,6 +326,8 @@ module haboob_ecr #(
     .equalize_start    (equalize_start),
     .ifft_start        (ifft_start),
     .abort             (abort),
+    .playout_full      (playout_full),
+    .pilot_step        (pilot_step),
     .history_clear     (history_clear),
     .process_rx_buffer (process_rx_buffer),
     .process_tx_buffer (process_tx_buffer),
@@ -382,6 +391,7 @@ module haboob_ecr #(
     .weights_start     (weights_start),
     .abort             (abort),
     .history_clear     (history_clear),
+    .pilot_step        (pilot_step),
     .pilots_done       (pilots_done),
     .weights_done      (weights_done),
     .pilot_locked      (pilot_locked),

@@ -38,6 +38,7 @@ pilots_start        in    1     starts the pilot pass on the transformed receive
 weights_start       in    1     starts the weights pass
 abort               in    1     returns both passes to idle at the next edge
 history_clear       in    1     marks the whole history invalid and drops the lock
+pilot_step          in    2     symbols since the last pilot pass, 1 plus the short symbols dropped, modulo 4
 pilots_done         out   1     pilot pass finished, lock and phase are updated
 weights_done        out   1     last weight word written
 pilot_locked        out   1     the last pilot pass matched the tracked phase
@@ -92,7 +93,8 @@ Tracking
 ~~~~~~~~
 
 The detected grid *d* is checked against the expected phase *e* = tracked
-phase + 1 mod 4.
+phase + ``pilot_step`` mod 4, so the phase is tracked across a dropped
+short symbol.
 
 ============================== ================ ======== ============= ================
 State before                   Detection        Phase    pilot_locked  History
@@ -136,9 +138,10 @@ zero when the position had no valid newest estimate.
 Validity is kept per phase, not per word: a 4-bit mask of phases updated at
 least once since the last clear and a 4-bit mask of phases updated at least
 twice. ``history_complete`` is the AND of the first mask, which is true from
-the fourth locked symbol after a clear. The masks, the lock and the phase
-change only when ``pilots_done`` is given. An aborted pass leaves them alone,
-although words already written keep their new contents.
+the fourth locked symbol after a clear when no short symbol is dropped in
+between. The masks, the lock and the phase change only when ``pilots_done`` is
+given. An aborted pass leaves them alone, although words already written keep
+their new contents.
 
 Weights pass
 ------------
@@ -155,8 +158,8 @@ from newest *N* and previous *P*, which is the straight line through the two
 estimates four symbols apart, divided by four to give *H* (*H* / sqrt(2) at
 odd positions). Where the previous estimate is not valid *a* counts as 0,
 and where the newest is not valid *T* = 0. The age assumes that every
-symbol updated the history, so after a mismatch the skipped phase is one
-period older than assumed.
+symbol updated the history, so after a mismatch or a dropped short symbol
+the skipped phase is one period older than assumed.
 
 Frequency interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~

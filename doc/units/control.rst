@@ -4,7 +4,7 @@ Framing, scheduling, equalization and playout
 These four units carry each symbol from the rx port to the tx port and fix
 the time it takes. ``ecr_rx_framer`` registers the rx port, hands every sample
 to the canceller and writes the 2,048 useful residuals of each symbol into a
-receive buffer. ``ecr_scheduler`` starts the passes of each stored symbol at
+receive buffer. ``ecr_scheduler`` starts the passes of each complete symbol at
 fixed cycles, decides whether it is transmitted and starts its playout exactly
 67,200 cycles after its input. ``ecr_equalizer`` is the equalization pass, and
 ``ecr_remod`` plays each symbol out with its guard through the tx port
@@ -30,11 +30,12 @@ between samples. ``sample_valid`` is the registered ``rx_valid``.
 
 Each sample is classified in the cycle after its capture. A start begins the
 guard count of 64, 128, 256 or 512 samples. The sample after the guard is
-useful sample 0 and the symbol takes the next receive buffer. The framer
-stores the classification of the sample (write or not, index *t*, buffer,
-last sample) in one tag register, and writes the residual that comes back
-``CANCEL_LATENCY`` cycles later with that tag. The tag is single because the
-next sample comes 12 cycles later, so ``CANCEL_LATENCY`` must be 1 to 11.
+useful sample 0. The symbol takes the next receive buffer, or the buffer of
+the symbol before when that one is short. The framer stores the classification
+of the sample (write or not, index *t*, buffer, last sample) in one tag
+register, and writes the residual that comes back ``CANCEL_LATENCY`` cycles
+later with that tag. The tag is single because the next sample comes 12 cycles
+later, so ``CANCEL_LATENCY`` must be 1 to 11.
 
 A sample presented at rx port edge *n* goes through the framer as follows
 (``CANCEL_LATENCY`` = 4):
@@ -45,7 +46,8 @@ Cycle          Event
 *n*            ``sample_valid``, port registers hold the sample
 *n* + 1        ``symbol_start`` and ``symbol_guard`` if the sample opened a symbol
 *n* + 4        ``residual_valid`` from the canceller
-*n* + 5        write request on ``rx_*``, with ``symbol_stored`` for useful sample 2,047
+*n* + 5        write request on ``rx_*``, with ``symbol_stored`` for useful sample 2,047, or
+               ``symbol_short`` for a useful sample 0 that ends a short symbol
 ============== ================================================================
 
 Useful sample *t* goes to word *t* mod 1024. Half 0 (bits 31:0) takes *t* up to
@@ -53,23 +55,28 @@ Useful sample *t* goes to word *t* mod 1024. Half 0 (bits 31:0) takes *t* up to
 halves and the mask selects one whole half, so bits 31:28 and 63:60 are
 written as zero. ``fill_buffer`` is the buffer of the write on ``rx_*`` and
 holds between writes. ``stored_buffer`` is the buffer of the last stored
-symbol. Stored symbols alternate between the buffers, starting with buffer 0
-after reset or hold.
+symbol, short or complete. Complete symbols alternate between the buffers,
+starting with buffer 0 after reset or hold.
 
 Short and long symbols
 ~~~~~~~~~~~~~~~~~~~~~~
 
-When the next start comes while a symbol still writes (one sample short),
-the symbol finishes its 2,048 samples from the next symbol's guard. The new
-symbol's guard is counted from its own start meanwhile, so both run in
-parallel. Samples after the 2,048th of a long symbol are dropped.
+When the next start comes while a symbol still writes (one sample short,
+for example), the symbol takes its remaining samples from the next symbol's
+guard. The new symbol's guard is counted from its own start meanwhile, so
+both run in parallel. Samples after the 2,048th of a long symbol are dropped.
 
-Two cases lie outside the specification and are handled so that every
-reported start still gets exactly one ``symbol_stored``:
+A symbol that still writes when the next one's useful part begins is short.
+It is stored as it stands at that sample and reported with ``symbol_short``
+instead of ``symbol_stored``, so every start taken gets exactly one of the
+two. The scheduler drops a short symbol, so its buffer is free and the next
+symbol is written into it.
 
-* A start inside the guard of the symbol before is ignored.
-* If a symbol still writes when the next one's useful part begins (short by
-  more than a guard), it is stored as it stands at that sample.
+A start is taken from useful sample 0 of the current symbol on. On useful
+sample 0 itself the guard has been counted, so that sample is the current
+symbol's useful sample 0 and the new symbol's first guard sample, and the
+current symbol becomes short. A start is ignored while a guard is still being
+counted, and while ``playout_full`` is high.
 
 Hold and reset
 ~~~~~~~~~~~~~~
@@ -96,6 +103,7 @@ rx_sym_start        in    1     rx port, read with ``rx_valid``
 rx_guard            in    2     rx port, read with ``rx_sym_start``
 rx_i, rx_q          in    12    rx port
 framer_hold         in    1     from the scheduler, holds the framer waiting for a start
+playout_full        in    1     from the scheduler, eight symbols wait for playout, starts are ignored
 sample_valid        out   1     a sample for the canceller
 sample_i, sample_q  out   12    that sample, held until the next
 residual_valid      in    1     residual from the canceller, ``CANCEL_LATENCY`` after ``sample_valid``
@@ -103,7 +111,8 @@ residual_i          in    14    that residual, with ``residual_q``
 symbol_start        out   1     pulse, a symbol start was taken
 symbol_guard        out   2     guard of the last symbol taken
 symbol_stored       out   1     pulse, with the write of the last useful sample
-stored_buffer       out   1     buffer of the symbol just stored
+symbol_short        out   1     pulse, a short symbol stored, with the write that begins the next useful part
+stored_buffer       out   1     buffer of the symbol just stored, short or complete
 fill_buffer         out   1     buffer of the write on ``rx_*``
 framed              out   1     STATUS.RX_FRAMED
 rx_enable, rx_write out   1     write request, both high together
@@ -119,11 +128,13 @@ Playout timing
 ~~~~~~~~~~~~~~
 
 A free-running 17-bit cycle count gives each ``symbol_start`` a due cycle
-67,193 cycles after the start's cycle. The symbol waits in a four-entry queue
-with its guard, its transmit buffer and its transmit flag. When the count
-reaches the due cycle of the queue's head, ``playout_start`` is raised in the
-next cycle with the entry's fields. Four entries cover the longest wait, since
-at most three starts fall within 67,200 cycles at the shortest symbol.
+67,193 cycles after the start's cycle. The symbol waits in an eight-entry
+queue with its guard, its transmit flag and, once its passes start, its
+transmit buffer. When the count reaches the due cycle of the queue's head,
+``playout_start`` is raised in the next cycle with the entry's fields. Eight
+entries cover every stream with a complete symbol after each short one, which
+has at most six starts within 67,193 cycles. ``playout_full`` is high while
+all eight entries wait, and the framer then ignores starts.
 
 The whole path from the rx port edge *n* of a symbol's first sample:
 
@@ -139,20 +150,23 @@ Cycle          Event
 ============== ================================================================
 
 The back end samples it at edge *n* + 67,200, and sample *k* of the symbol
-follows 12 *k* cycles later, as its input did. The transmit buffer of symbol
-*n* is *n* mod 2, counted from 0 at reset and after each switch.
+follows 12 *k* cycles later, as its input did. Transmit buffers alternate over
+the symbols whose passes start, from buffer 0 at reset and after each switch.
 
 Passes
 ~~~~~~
 
 ``symbol_stored`` hands the stored symbol to the timeline, which takes the
-oldest queue entry not yet stored. The starts follow in these cycles after
-``symbol_stored`` in cycle *S*:
+oldest queue entry not yet stored. ``symbol_short`` only moves past that
+entry, so a short symbol starts no passes and its transmit flag stays 0. The
+starts follow in these cycles after ``symbol_stored`` in cycle *S*:
 
 ==================== ============ =========================================================
 Start                Cycle        Also
 ==================== ============ =========================================================
-``fft_start``        *S* + 1      ``process_rx_buffer`` takes ``stored_buffer``
+``fft_start``        *S* + 1      ``process_rx_buffer`` takes ``stored_buffer``, the entry takes the
+                                  next transmit buffer, ``pilot_step`` takes 1 plus the short symbols
+                                  dropped since the last ``symbol_stored``, modulo 4
 ``pilots_start``     *S* + 12,501
 ``weights_start``    *S* + 13,801 the entry's transmit flag takes ``history_complete``
 ``equalize_start``   *S* + 19,801 ``process_tx_buffer`` takes the entry's transmit buffer
@@ -161,14 +175,15 @@ Start                Cycle        Also
 
 The gaps are the specification's timetable. ``process_tx_buffer`` changes only
 at the next equalization, because the inverse transform of the symbol before
-may still work in the old buffer for about 9,100 cycles after the next symbol
+may still work in the old buffer for about 9,800 cycles after the next symbol
 is stored. ``process_rx_buffer`` changes at the next ``fft_start``, at least
-3,480 cycles after the equalizer's last read.
+2,700 cycles after the equalizer's last read.
 
 A symbol is transmitted if ``history_complete`` is high in the cycle of its
 ``weights_start``. The entry's flag starts at 0, so a symbol that is never
-stored is played out with ``playout_transmit`` low, like one whose history
-was incomplete. ``symbol_count`` counts ``symbol_stored`` pulses and wraps.
+stored, or is short, is played out with ``playout_transmit`` low, like one
+whose history was incomplete. ``symbol_count`` counts ``symbol_stored`` and
+``symbol_short`` pulses and wraps.
 
 The ``*_done`` inputs and ``pilot_locked`` are not used. The timetable does not
 wait for a pass, and the scheduler has no status output that could carry a
@@ -218,6 +233,7 @@ Port                Dir   Width Meaning
 symbol_start        in    1     from the framer
 symbol_guard        in    2     from the framer, with ``symbol_start``
 symbol_stored       in    1     from the framer
+symbol_short        in    1     from the framer, a short symbol to drop
 stored_buffer       in    1     from the framer, with ``symbol_stored``
 history_complete    in    1     from the estimator, read at ``weights_start``
 pilot_locked        in    1     not used
@@ -230,6 +246,8 @@ plan_load           out   1     ``select_load`` of the clock switch, one cycle
 switch_done         out   1     pulse, the framer is ready on the new clock
 fft_start ...       out   1     pass starts, one cycle each
 abort               out   1     pulse, every pass returns to idle
+playout_full        out   1     all eight queue entries wait, to the framer
+pilot_step          out   2     to the estimator, 1 plus the short symbols dropped before this symbol, modulo 4
 history_clear       out   1     pulse, after reset and at each switch
 process_rx_buffer   out   1     receive buffer of the forward transform, estimator and equalizer
 process_tx_buffer   out   1     transmit buffer of the equalizer and inverse transform
@@ -377,7 +395,7 @@ Unit and instance            Registers                      Enable
 framer ``u_sample_gate``     ``sample_i``, ``sample_q``     ``rx_valid``
 framer ``u_frame_gate``      framing state and tag          ``sample_valid``, ``residual_valid`` or ``framer_hold``
 framer ``u_write_gate``      write request, buffers         ``residual_valid``, a write pending or ``framer_hold``
-scheduler ``u_entry_gate``   queue entries                  ``symbol_start`` taken or ``weights_start``
+scheduler ``u_entry_gate``   queue entries                  ``symbol_start`` or ``symbol_stored`` taken, or ``weights_start``
 equalizer ``u_gate``         the whole pass                 ``start`` or any stage busy
 equalizer ``u_operand_gate`` multiplier operand sums        a used bin at the operands
 remodulator ``u_gate``       playout state, read requests   ``playout_start`` or a playout running

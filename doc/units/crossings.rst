@@ -43,16 +43,18 @@ A side       B side       ``enable_a_q``                        synchronizer    
                                                                 ``u_enable_a_sync``      ``enable_a_q`` fall
 B side       A side       ``enable_b_q``                        synchronizer             the A side enables only after it has seen
                                                                 ``u_enable_b_sync``      ``enable_b_q`` fall
-pclk         core         ``access_write``, ``access_status``,  qualified by             loaded when the transfer starts, at least one pclk
-                          ``write_adapt``, ``write_step``       ``access_request``       cycle before the request rises, and held until it
-                                                                                         falls. The core reads them only in the cycle that
-                                                                                         serves its synchronized request.
+pclk         core         ``access_write``, ``access_status``,  qualified by             loaded only while the request is low, at least one
+                          ``write_adapt``, ``write_step``       ``access_request``       pclk cycle before it rises, and held until it falls.
+                                                                                         The core reads them only in the cycle that serves
+                                                                                         its synchronized request.
 pclk         core         ``switch_plan``                       qualified by             loaded with the request and held while it is high.
                                                                 ``switch_request``       The core takes it when its synchronized request
                                                                                          starts the switch.
 core         pclk         ``access_read_data``,                 qualified by             set in the core cycle that drops ``access_idle``
                           ``access_error``                      ``access_idle``          and held while it is low. The register file takes
                                                                                          them once its synchronized copy has fallen.
+                                                                                         ``access_error`` also rises with a core reset and
+                                                                                         enters ``apb_pslverr`` alone.
 B side       core         ``on_osc_b`` as ``plan_active``       none                     changes while the core clock is stopped (to osc_b)
                                                                                          or on the osc_b edge that clocks the core for the
                                                                                          last time (to osc_a), a path that func7 times
@@ -78,9 +80,10 @@ Input                           Reaches                               Release
 ``core_rst_n``                  ``u_core_reset``                      second rising core edge after the port rises
 ``apb_presetn``                 ``u_apb_reset``                       second rising pclk edge after the port rises
 ``core_rst_n | apb_presetn``    ``select_q``, ``switch_request``,     not synchronized. ``select_q`` loads only on ``plan_load``,
-                                ``switch_plan``                       which the scheduler holds low through its own reset. The
-                                                                      two request registers change only on a BANDWIDTH write,
-                                                                      and the APB master, in the same reset, presents none then.
+                                ``switch_plan``, ``access_request``,  which the scheduler holds low through its own reset. The
+                                the access fields                     request and field registers change only on a BANDWIDTH
+                                                                      write or an access to CANCELLER or STATUS, and the APB
+                                                                      master, in the same reset, presents none then.
 =============================== ===================================== ===========================================================
 
 Each reset asserts at once. The functional constraints bound each reset's
@@ -109,9 +112,16 @@ Entry (first source)                             Scheme       Per mode
 ``core_rst_n`` into ``u_core_reset``             reset        2
 ``apb_presetn`` into ``u_apb_reset``             reset        2
 both resets into ``select_q``                    other        2
-both resets into the switch request              other        4
+both resets into the switch and access requests  other        4
 ``core_rst_n``, ``apb_presetn`` in shift         other        shift only
 ================================================ ============ ==========
+
+The counts are those of the run 10 netlist. Three entries have since been
+widened with the register changes: the access fields also reach
+``short_symbol``, the read word and ``access_error`` now enter the register
+file's ``read_data`` and ``apb_pslverr``, and both resets also reach
+``access_request`` and the access fields. Their counts on the current RTL
+have not been taken.
 
 In scan shift ``scan_mode`` makes each ``ecr_reset_sync`` pass its port
 straight to the registers, so ATPG controls every reset, and the tester holds
@@ -139,14 +149,24 @@ Resets during a handshake
 -------------------------
 
 A core reset forces ``access_idle`` low and ``access_error`` high at once, so
-it can change ``access_error`` at the pclk edge that takes it into
-``apb_pslverr``. An APB reset clears the access fields at once, and a core
-cycle that serves the request at that moment can load a mix of old and reset
-bits into CANCELLER. The interface description allows such an access to end
-either way, but a mixed STEP was never written by anyone. The crossing check
-does not judge reset-domain crossings. The register file's unit bench covers
-an access cut by a core reset and an APB reset in mid-switch with zero-delay
-models only.
+it can change ``access_error`` at the pclk edge that takes it. The error
+therefore enters one register alone, ``apb_pslverr``, which forces
+``apb_prdata`` to zero. The core's read word ``access_read_data`` holds
+through the reset, since it has no reset and its clock gate stays closed in
+reset. A read cut by a core reset thus completes with its whole word and
+``apb_pslverr`` low, or with ``apb_pslverr`` high and data 0.
+
+An APB reset alone leaves ``access_request`` and the access fields as they
+are. The fields change only while the request is low, so the core sees a
+request with whole fields or none. A request left by the reset is served once
+and then falls, and a new access waits for it. So a CANCELLER write cut by an
+APB reset takes effect whole if its request had been raised, or not at all,
+and a cut STATUS read whose request had been raised clears SHORT_SYMBOL
+without delivering it.
+
+The crossing check does not judge reset-domain crossings. The register
+file's unit bench covers an access cut by a core reset and an APB reset in
+mid-switch with zero-delay models only.
 
 Verification
 ------------

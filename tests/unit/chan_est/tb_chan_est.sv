@@ -54,6 +54,7 @@ module tb_chan_est;
     .weights_start(weights_start),
     .abort(abort),
     .history_clear(history_clear),
+    .pilot_step(2'd1),
     .pilots_done(pilots_done),
     .weights_done(weights_done),
     .pilot_locked(pilot_locked),

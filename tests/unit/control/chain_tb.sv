@@ -3,11 +3,12 @@
 // symbol into its transmit buffer in the inverse transform's output layout.
 // Every output sample must leave exactly 67,200 cycles after its input, with
 // the value (x + 1) >> 1, over all guards, guard changes and symbols one
-// sample short or long.
+// sample short or long. Two short symbols in a row are dropped, so their
+// slots stay empty.
 module chain_tb;
 
   localparam int DELAY = 67200;
-  localparam int SYMBOLS = 10;
+  localparam int SYMBOLS = 12;
   localparam int FIRST_TRANSMITTED = 3;
 
   logic clock = 1'b0;
@@ -32,6 +33,7 @@ module chain_tb;
   logic        symbol_start;
   logic [1:0]  symbol_guard;
   logic        symbol_stored;
+  logic        symbol_short;
   logic        stored_buffer;
   logic        fill_buffer;
   logic        framed;
@@ -51,6 +53,7 @@ module chain_tb;
     .rx_i           (rx_i),
     .rx_q           (rx_q),
     .framer_hold    (framer_hold),
+    .playout_full   (playout_full),
     .sample_valid   (sample_valid),
     .sample_i       (sample_i),
     .sample_q       (sample_q),
@@ -60,6 +63,7 @@ module chain_tb;
     .symbol_start   (symbol_start),
     .symbol_guard   (symbol_guard),
     .symbol_stored  (symbol_stored),
+    .symbol_short   (symbol_short),
     .stored_buffer  (stored_buffer),
     .fill_buffer    (fill_buffer),
     .framed         (framed),
@@ -96,6 +100,8 @@ module chain_tb;
   logic [1:0] playout_guard;
   logic       mute;
   logic [15:0] symbol_count;
+  logic       playout_full;
+  logic [1:0] pilot_step;
 
   ecr_scheduler u_scheduler (
     .clock             (clock),
@@ -104,6 +110,7 @@ module chain_tb;
     .symbol_start      (symbol_start),
     .symbol_guard      (symbol_guard),
     .symbol_stored     (symbol_stored),
+    .symbol_short      (symbol_short),
     .stored_buffer     (stored_buffer),
     .history_complete  (history_complete),
     .pilot_locked      (1'b0),
@@ -133,7 +140,9 @@ module chain_tb;
     .playout_guard     (playout_guard),
     .mute              (mute),
     .framer_hold       (framer_hold),
-    .symbol_count      (symbol_count)
+    .symbol_count      (symbol_count),
+    .playout_full      (playout_full),
+    .pilot_step        (pilot_step)
   );
 
   // Remodulator
@@ -263,6 +272,7 @@ module chain_tb;
   int errors = 0;
   int outputs = 0;
   int delay_seen = -1;
+  bit dropped [SYMBOLS];
 
   function automatic logic [11:0] halved(logic [11:0] x);
     return 12'((int'($signed(x)) + 1) >>> 1);
@@ -270,7 +280,8 @@ module chain_tb;
 
   always @(posedge clock) begin
     automatic int source = edge_index + 1 - DELAY;
-    automatic bit due = input_symbol.exists(source) && input_symbol[source] >= FIRST_TRANSMITTED;
+    automatic bit due = input_symbol.exists(source) && input_symbol[source] >= FIRST_TRANSMITTED &&
+                        !dropped[input_symbol[source]];
     if (tx_valid !== due) begin
       if (errors < 10) $display("FAIL edge %0d tx_valid %b expected %b", edge_index + 1, tx_valid, due);
       errors++;
@@ -294,11 +305,15 @@ module chain_tb;
   end
 
   initial begin
-    int guards [SYMBOLS] = '{0, 3, 1, 2, 0, 1, 3, 2, 0, 1};
-    int deltas [SYMBOLS] = '{0, 0, 0, 1, 0, -1, 0, 1, -1, 0};
+    int guards [SYMBOLS] = '{0, 3, 1, 2, 0, 1, 3, 2, 0, 1, 2, 0};
+    int deltas [SYMBOLS] = '{0, 0, 0, 1, 0, -1, 0, 1, -1, -1500, -2048, 0};
     logic [23:0] useful [2048];
     logic [23:0] carried;
     bit carry_next = 1'b0;
+
+    for (int symbol = 0; symbol + 1 < SYMBOLS; symbol++) begin
+      dropped[symbol] = deltas[symbol] + (64 << guards[symbol + 1]) < 0;
+    end
 
     repeat (5) @(negedge clock);
     reset_n = 1'b1;
@@ -311,7 +326,7 @@ module chain_tb;
       // A short symbol borrows its last sample from the next guard, so that
       // guard starts with the value the short symbol lacks.
       if (carry_next) useful[2048 - g] = carried;
-      carry_next = deltas[symbol] < 0;
+      carry_next = deltas[symbol] == -1;
       carried = useful[2047];
       for (int n = 0; n < length; n++) begin
         automatic logic [23:0] value = useful[(n - g + 2048) % 2048];

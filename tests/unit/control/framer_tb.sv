@@ -1,8 +1,9 @@
 // Receive framer with a stand-in canceller (residual = sample, 4 cycles
 // later): every guard, symbols one sample short and long, a hold with a
-// start ignored under it and a start in the first cycle after it, and a
-// reset in mid-symbol. Each stored buffer is compared with the samples that
-// follow its symbol's guard.
+// start ignored under it and a start in the first cycle after it, a reset
+// in mid-symbol, short symbols, a hold that cuts a short symbol's store and
+// a start ignored while the playout queue is full. Each complete symbol's
+// buffer is compared with the samples that follow its guard.
 module framer_tb;
 
   localparam int LATENCY = 4;
@@ -15,6 +16,7 @@ module framer_tb;
   logic [11:0] rx_i = '0;
   logic [11:0] rx_q = '0;
   logic framer_hold = 1'b0;
+  logic playout_full = 1'b0;
 
   logic        sample_valid;
   logic [11:0] sample_i;
@@ -25,6 +27,7 @@ module framer_tb;
   logic        symbol_start;
   logic [1:0]  symbol_guard;
   logic        symbol_stored;
+  logic        symbol_short;
   logic        stored_buffer;
   logic        fill_buffer;
   logic        framed;
@@ -46,6 +49,7 @@ module framer_tb;
     .rx_i           (rx_i),
     .rx_q           (rx_q),
     .framer_hold    (framer_hold),
+    .playout_full   (playout_full),
     .sample_valid   (sample_valid),
     .sample_i       (sample_i),
     .sample_q       (sample_q),
@@ -55,6 +59,7 @@ module framer_tb;
     .symbol_start   (symbol_start),
     .symbol_guard   (symbol_guard),
     .symbol_stored  (symbol_stored),
+    .symbol_short   (symbol_short),
     .stored_buffer  (stored_buffer),
     .fill_buffer    (fill_buffer),
     .framed         (framed),
@@ -117,7 +122,9 @@ module framer_tb;
 
   always @(negedge clock) hold_in_cycle[cycle] = framer_hold;
 
-  task automatic send(int count, bit with_start = 1'b0, int guard = 0);
+  // With full set, the first sample's start comes while playout_full is
+  // high, from the sample until the next one, and must be ignored.
+  task automatic send(int count, bit with_start = 1'b0, int guard = 0, bit full = 1'b0);
     for (int k = 0; k < count; k++) begin
       @(negedge clock);
       rx_valid = 1'b1;
@@ -125,8 +132,9 @@ module framer_tb;
       rx_guard = with_start && k == 0 ? 2'(guard) : 2'(3 - guard);
       rx_i = value_i(sample_count);
       rx_q = value_q(sample_count);
+      playout_full = full && k == 0;
       capture_cycle[sample_count] = cycle + 1;
-      if (with_start && k == 0) begin
+      if (with_start && k == 0 && !full) begin
         start_sample[cycle + 1] = sample_count;
         start_guard[cycle + 1] = guard;
       end
@@ -138,6 +146,7 @@ module framer_tb;
         {rx_sym_start, rx_guard, rx_i, rx_q} = 27'($urandom);
       end
     end
+    playout_full = 1'b0;
   endtask
 
   task automatic send_symbol(int guard, int delta = 0);
@@ -148,6 +157,7 @@ module framer_tb;
 
   int errors = 0;
   int stored_count = 0;
+  int short_count = 0;
   int framed_starts [$];
   int framed_guards [$];
   bit framed_expected = 1'b0;
@@ -183,7 +193,7 @@ module framer_tb;
 
   always @(negedge clock) begin
     if (!reset_n) begin
-      if (sample_valid || rx_enable || symbol_start || symbol_stored || framed) fail("activity in reset");
+      if (sample_valid || rx_enable || symbol_start || symbol_stored || symbol_short || framed) fail("activity in reset");
     end else begin
       automatic bit start_due = start_sample.exists(cycle - 1) && !hold_in_cycle[cycle - 1];
       if (symbol_start !== start_due) fail($sformatf("symbol_start %b expected %b", symbol_start, start_due));
@@ -198,20 +208,37 @@ module framer_tb;
         fail("request outputs without a write");
       end
 
-      if (symbol_stored) begin
+      // A symbol is short when the next useful part begins before its
+      // 2,048th useful sample. It is stored with the write of that part's
+      // first sample, and the next symbol goes to the same buffer.
+      if (symbol_stored || symbol_short) begin
         if (framed_starts.size() == 0) begin
           fail("stored without a symbol");
         end else begin
           automatic int first = framed_starts.pop_front() + (64 << framed_guards.pop_front());
-          if (cycle != capture_cycle[first + 2047] + LATENCY + 1) begin
-            fail($sformatf("stored in cycle %0d, last sample captured in %0d", cycle, capture_cycle[first + 2047]));
+          automatic int last = first + 2047;
+          automatic bit short_due = 1'b0;
+          if (framed_starts.size() != 0 && framed_starts[0] + (64 << framed_guards[0]) < first + 2048) begin
+            short_due = 1'b1;
+            last = framed_starts[0] + (64 << framed_guards[0]);
+          end
+          if (symbol_stored === short_due || symbol_short !== short_due) begin
+            fail($sformatf("symbol_stored %b symbol_short %b for a %0s symbol", symbol_stored, symbol_short,
+                           short_due ? "short" : "complete"));
+          end
+          if (cycle != capture_cycle[last] + LATENCY + 1) begin
+            fail($sformatf("stored in cycle %0d, sample %0d captured in %0d", cycle, last, capture_cycle[last]));
           end
           if (stored_buffer !== buffer_expected) fail("buffer order");
-          buffer_expected = !buffer_expected;
-          check_at = cycle + 3;
-          check_buffer = int'(stored_buffer);
-          check_first = first;
-          stored_count++;
+          if (short_due) begin
+            short_count++;
+          end else begin
+            buffer_expected = !buffer_expected;
+            check_at = cycle + 3;
+            check_buffer = int'(stored_buffer);
+            check_first = first;
+            stored_count++;
+          end
         end
       end
 
@@ -272,6 +299,40 @@ module framer_tb;
       end
     join
     send_symbol(1);
+
+    // Short symbols: the next start on the first useful sample at guard
+    // 1/8, on sample 1, on sample 1,000 and then on the first useful sample
+    // again, so two are short in a row
+    send(64 << 2, 1'b1, 2);
+    send_symbol(0);
+    send((64 << 1) + 1, 1'b1, 1);
+    send_symbol(3);
+    send((64 << 0) + 1000, 1'b1, 0);
+    send(64 << 0, 1'b1, 0);
+    send_symbol(2);
+
+    // A start with the queue full, in mid-symbol, is ignored.
+    send((64 << 1) + 700, 1'b1, 1);
+    send(2048 - 700, 1'b1, 0, 1'b1);
+    send_symbol(0);
+
+    // A hold that rises after the sample that begins the next useful part,
+    // before its residual is written, leaves the short symbol unstored.
+    fork
+      begin
+        send((64 << 0) + 500, 1'b1, 0);
+        send_symbol(1);
+      end
+      begin
+        automatic int first_useful = sample_count + (64 << 0) + 500 + (64 << 1);
+        wait (capture_cycle.exists(first_useful));
+        wait (cycle == capture_cycle[first_useful] + 2);
+        #1 framer_hold = 1'b1;
+        repeat (12 * 100) @(posedge clock);
+        #1 framer_hold = 1'b0;
+      end
+    join
+    send_symbol(0);
 `ifdef BAD_INPUT
     send_symbol(3, -2);
 `else
@@ -279,8 +340,9 @@ module framer_tb;
 `endif
     repeat (20) @(negedge clock);
 
-    if (stored_count != 10) fail($sformatf("%0d symbols stored, expected 10", stored_count));
-    $display("%0d symbols stored", stored_count);
+    if (stored_count != 16) fail($sformatf("%0d complete symbols stored, expected 16", stored_count));
+    if (short_count != 4) fail($sformatf("%0d short symbols stored, expected 4", short_count));
+    $display("%0d complete and %0d short symbols stored", stored_count, short_count);
     if (errors == 0) $display("PASS framer");
     else $display("FAIL framer, %0d errors", errors);
     $finish;

@@ -21,6 +21,7 @@ module reset_tb;
   logic        symbol_start;
   logic [1:0]  symbol_guard;
   logic        symbol_stored;
+  logic        symbol_short;
   logic        stored_buffer;
   logic        fill_buffer;
   logic        framed;
@@ -40,6 +41,7 @@ module reset_tb;
     .rx_i           (12'bx),
     .rx_q           (12'bx),
     .framer_hold    (1'b0),
+    .playout_full   (1'b0),
     .sample_valid   (sample_valid),
     .sample_i       (sample_i),
     .sample_q       (sample_q),
@@ -49,6 +51,7 @@ module reset_tb;
     .symbol_start   (symbol_start),
     .symbol_guard   (symbol_guard),
     .symbol_stored  (symbol_stored),
+    .symbol_short   (symbol_short),
     .stored_buffer  (stored_buffer),
     .fill_buffer    (fill_buffer),
     .framed         (framed),
@@ -76,6 +79,8 @@ module reset_tb;
   logic        mute;
   logic        framer_hold;
   logic [15:0] symbol_count;
+  logic        playout_full;
+  logic [1:0]  pilot_step;
 
   ecr_scheduler u_scheduler (
     .clock             (clock),
@@ -84,6 +89,7 @@ module reset_tb;
     .symbol_start      (pulse),
     .symbol_guard      (2'b00),
     .symbol_stored     (pulse),
+    .symbol_short      (1'b0),
     .stored_buffer     (1'b0),
     .history_complete  (1'b0),
     .pilot_locked      (1'b0),
@@ -113,7 +119,9 @@ module reset_tb;
     .playout_guard     (playout_guard),
     .mute              (mute),
     .framer_hold       (framer_hold),
-    .symbol_count      (symbol_count)
+    .symbol_count      (symbol_count),
+    .playout_full      (playout_full),
+    .pilot_step        (pilot_step)
   );
 
   // Remodulator
@@ -188,11 +196,11 @@ module reset_tb;
 
   logic [255:0] controls;
   assign controls = {
-    sample_valid, symbol_start, symbol_guard, symbol_stored, stored_buffer, fill_buffer, framed,
+    sample_valid, symbol_start, symbol_guard, symbol_stored, symbol_short, stored_buffer, fill_buffer, framed,
     framer_rx_enable, framer_rx_write, framer_rx_address, framer_rx_write_mask,
     plan_select, plan_load, switch_done, starts, abort, history_clear, process_rx_buffer,
     process_tx_buffer, playout_start, playout_buffer, playout_transmit, playout_guard, mute,
-    framer_hold, symbol_count,
+    framer_hold, symbol_count, playout_full, pilot_step,
     play_enable, play_address, play_buffer, tx_valid, tx_sym_start, tx_i, tx_q, launch_valid, tx_active,
     done, eq_rx_enable, eq_rx_address, weight_enable, weight_address, eq_tx_enable, eq_tx_write,
     eq_tx_address, eq_tx_write_mask

@@ -1,5 +1,6 @@
 // Scheduler against a precomputed timetable: pass starts, playout at the
-// calibrated offset with guard, buffer and transmit decision, and two clock
+// calibrated offset with guard, buffer and transmit decision, short symbols
+// dropped with their pilot phase steps, a full playout queue, and two clock
 // switches through a model of the switch that stops the clock while it
 // changes the selection.
 module scheduler_tb;
@@ -13,6 +14,7 @@ module scheduler_tb;
   logic symbol_start = 1'b0;
   logic [1:0] symbol_guard = '0;
   logic symbol_stored = 1'b0;
+  logic symbol_short = 1'b0;
   logic stored_buffer = 1'b0;
   logic history_complete = 1'b0;
   logic plan_request = 1'b0;
@@ -34,6 +36,8 @@ module scheduler_tb;
   logic        mute;
   logic        framer_hold;
   logic [15:0] symbol_count;
+  logic        playout_full;
+  logic [1:0]  pilot_step;
 
   // The switch model stops the clock low while it changes over
   always begin
@@ -48,6 +52,7 @@ module scheduler_tb;
     .symbol_start      (symbol_start),
     .symbol_guard      (symbol_guard),
     .symbol_stored     (symbol_stored),
+    .symbol_short      (symbol_short),
     .stored_buffer     (stored_buffer),
     .history_complete  (history_complete),
     .pilot_locked      (1'b0),
@@ -77,7 +82,9 @@ module scheduler_tb;
     .playout_guard     (playout_guard),
     .mute              (mute),
     .framer_hold       (framer_hold),
-    .symbol_count      (symbol_count)
+    .symbol_count      (symbol_count),
+    .playout_full      (playout_full),
+    .pilot_step        (pilot_step)
   );
 
   int cycle = 0;
@@ -87,45 +94,101 @@ module scheduler_tb;
 
   int start_guard [int];
   int stored_parity [int];
+  int short_parity [int];
   int expected_start [5][int];
   int expected_rx_buffer [int];
   int expected_tx_buffer [int];
+  int expected_step [int];
   int playout_due [int];
+  bit playout_dropped [int];
   int playout_parity [int];
   int playout_guard_due [int];
   int weights_cycle [int];
   int next_start;
   int weights_list [$];
+  int start_list [$];
+  int full_from [$];
+  int full_until [$];
   int stored_total = 0;
+  int planned_transmitted = 0;
   int release_cycle = 0;
 
-  // Lays out `count` symbols from cycle `first`, the first of them in buffer 0
-  task automatic plan_symbols(int first, int count, int guards [$], int deltas [$], int cut_at = 1 << 30);
+  // Lays out `count` symbols from cycle `first`, the first of them in
+  // receive buffer 0 and transmit buffer `first_tx`. Symbol k lasts its guard, 2,048 samples and deltas[k]. It is short
+  // when the next useful part begins before its 2,048th useful sample, and
+  // is then stored as that part begins, into the buffer that the next
+  // symbol fills again. Transmit buffers alternate over the symbols that are
+  // processed, and each processed symbol's pilot phase steps by one more for
+  // every short symbol dropped since the previous one. With `transmit_all`
+  // every complete symbol is counted as transmitted.
+  task automatic plan_symbols(int first, int count, int guards [$], int deltas [$], int cut_at = 1 << 30,
+                              bit transmit_all = 1'b0, int first_tx = 0);
     int s = first;
+    int rx_buffer = 0;
+    int processed = first_tx;
+    int dropped = 0;
     weights_list.delete();
+    start_list.delete();
     for (int k = 0; k < count; k++) begin
       int g = 64 << guards[k];
-      int stored = s + 12 * (g + 2047) + 4;
-      if (s < cut_at) start_guard[s] = guards[k];
-      if (stored < cut_at) begin
-        stored_parity[stored] = k % 2;
-        stored_total++;
-        for (int p = 0; p < 5; p++) begin
-          if (stored + 1 + OFFSETS[p] < cut_at) expected_start[p][stored + 1 + OFFSETS[p]] = k;
-        end
-        expected_rx_buffer[stored + 1] = k % 2;
-        if (stored + 1 + OFFSETS[3] < cut_at) expected_tx_buffer[stored + 1 + OFFSETS[3]] = k % 2;
-        weights_cycle[s] = stored + 1 + OFFSETS[2];
+      int length = g + 2048 + deltas[k];
+      int next_guard = k + 1 < count ? 64 << guards[k + 1] : 0;
+      bit short_symbol = k + 1 < count && deltas[k] + next_guard < 0;
+      int stored = short_symbol ? s + 12 * (length + next_guard) + 4 : s + 12 * (g + 2047) + 4;
+      if (s < cut_at) begin
+        start_guard[s] = guards[k];
+        start_list.push_back(s);
       end
-      weights_list.push_back(stored + 1 + OFFSETS[2]);
+      if (stored < cut_at) begin
+        stored_total++;
+        if (short_symbol) begin
+          short_parity[stored] = rx_buffer;
+          dropped++;
+        end else begin
+          stored_parity[stored] = rx_buffer;
+          for (int p = 0; p < 5; p++) begin
+            if (stored + 1 + OFFSETS[p] < cut_at) expected_start[p][stored + 1 + OFFSETS[p]] = k;
+          end
+          expected_rx_buffer[stored + 1] = rx_buffer;
+          if (stored + 1 + OFFSETS[3] < cut_at) expected_tx_buffer[stored + 1 + OFFSETS[3]] = processed % 2;
+          if (processed > first_tx) expected_step[stored + 1 + OFFSETS[1]] = (1 + dropped) % 4;
+          weights_cycle[s] = stored + 1 + OFFSETS[2];
+          rx_buffer = 1 - rx_buffer;
+        end
+      end
+      if (!short_symbol) weights_list.push_back(stored + 1 + OFFSETS[2]);
       if (s + PLAYOUT_AFTER_START < cut_at && stored < cut_at) begin
         playout_due[s + PLAYOUT_AFTER_START] = s;
-        playout_parity[s + PLAYOUT_AFTER_START] = k % 2;
+        playout_dropped[s + PLAYOUT_AFTER_START] = short_symbol;
+        playout_parity[s + PLAYOUT_AFTER_START] = processed % 2;
         playout_guard_due[s + PLAYOUT_AFTER_START] = guards[k];
+        if (transmit_all && !short_symbol) planned_transmitted++;
       end
-      s += 12 * (g + 2048 + deltas[k]);
+      if (!short_symbol) begin
+        processed++;
+        dropped = 0;
+      end
+      s += 12 * length;
     end
     next_start = s;
+
+    // Eight symbols wait for playout from a start until the oldest of them
+    // plays out. The framer ignores any start in that time.
+    for (int k = 0; k < start_list.size(); k++) begin
+      int waiting = 0;
+      int oldest = 1 << 30;
+      for (int j = 0; j <= k; j++) begin
+        if (start_list[j] + PLAYOUT_AFTER_START > start_list[k]) begin
+          waiting++;
+          if (start_list[j] + PLAYOUT_AFTER_START < oldest) oldest = start_list[j] + PLAYOUT_AFTER_START;
+        end
+      end
+      if (waiting > 8) $fatal(1, "the timetable has a start with the playout queue full");
+      if (waiting == 8) begin
+        full_from.push_back(start_list[k]);
+        full_until.push_back(oldest);
+      end
+    end
   endtask
 
   // Drive the framer's pulses
@@ -133,7 +196,8 @@ module scheduler_tb;
     symbol_start = start_guard.exists(cycle);
     symbol_guard = symbol_start ? 2'(start_guard[cycle]) : 2'(0);
     symbol_stored = stored_parity.exists(cycle);
-    stored_buffer = symbol_stored ? 1'(stored_parity[cycle]) : 1'b0;
+    symbol_short = short_parity.exists(cycle);
+    stored_buffer = symbol_stored ? 1'(stored_parity[cycle]) : symbol_short ? 1'(short_parity[cycle]) : 1'b0;
   end
 
   // The estimator's history fills at the weights pass of `complete_from`
@@ -163,13 +227,19 @@ module scheduler_tb;
         if (starts[p] !== expected_start[p].exists(cycle)) fail($sformatf("pass %0d start %b", p, starts[p]));
       end
       if (starts[2]) decided[cycle] = int'(history_complete);
+      if (starts[1] && expected_step.exists(cycle) && pilot_step !== 2'(expected_step[cycle])) begin
+        fail($sformatf("pilot_step %0d expected %0d", pilot_step, expected_step[cycle]));
+      end
       if (expected_rx_buffer.exists(cycle) && process_rx_buffer !== 1'(expected_rx_buffer[cycle])) fail("process_rx_buffer");
       if (starts[3] && expected_tx_buffer.exists(cycle) && process_tx_buffer !== 1'(expected_tx_buffer[cycle])) begin
         fail("process_tx_buffer");
       end
       if (starts[4] && process_tx_buffer !== 1'(expected_tx_buffer[cycle - (OFFSETS[4] - OFFSETS[3])])) fail("process_tx_buffer at ifft");
       if (playout_start !== playout_due.exists(cycle)) fail($sformatf("playout_start %b", playout_start));
-      if (playout_start && playout_due.exists(cycle)) begin
+      if (playout_start && playout_due.exists(cycle) && playout_dropped[cycle]) begin
+        if (playout_transmit !== 1'b0) fail("playout_transmit for a short symbol");
+        playouts++;
+      end else if (playout_start && playout_due.exists(cycle)) begin
         automatic int s = playout_due[cycle];
         automatic bit transmit = decided.exists(weights_cycle[s]) && decided[weights_cycle[s]] == 1;
         if (playout_buffer !== 1'(playout_parity[cycle])) fail("playout_buffer");
@@ -177,6 +247,19 @@ module scheduler_tb;
         if (playout_transmit !== transmit) fail($sformatf("playout_transmit %b", playout_transmit));
         playouts++;
         if (playout_transmit) transmitted++;
+      end
+      begin
+        automatic bit full = 1'b0;
+        automatic bit near = 1'b0;
+        for (int n = 0; n < full_from.size(); n++) begin
+          if (cycle > full_from[n] + 2 && cycle < full_until[n] - 2) full = 1'b1;
+          if ((cycle >= full_from[n] - 2 && cycle <= full_from[n] + 2) || (cycle >= full_until[n] - 2 && cycle <= full_until[n] + 2)) begin
+            near = 1'b1;
+          end
+        end
+        if (!near && playout_full !== full) begin
+          fail($sformatf("playout_full %b with %0s symbols waiting", playout_full, full ? "eight" : "fewer than eight"));
+        end
       end
       if (framer_hold !== (cycle >= hold_from && cycle < hold_until)) fail($sformatf("framer_hold %b", framer_hold));
       if (mute !== (cycle >= hold_from && cycle < hold_until)) fail($sformatf("mute %b", mute));
@@ -246,9 +329,20 @@ module scheduler_tb;
 `endif
     wait (cycle == next_start + 70000);
 
+    // Short symbols: next starts on useful sample 1,000, on the first useful
+    // sample at guard 1/4, and twice in a row on the first useful sample.
+    // Then five symbols of 64 samples each, and the eighth symbol waiting
+    // raises playout_full until the oldest one's playout. There is no
+    // switch before them, so the transmit buffers go on alternating.
+    guards = '{0, 1, 3, 0, 2, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    deltas = '{0, 1000 - 2048, -2048, 0, 0, -2048, -2048, 0, 0, 0, 0, -2048, -2048, -2048, -2048, -2048, 0, 0};
+    plan_symbols(cycle + 11, 18, guards, deltas, 1 << 30, 1'b1, 1);
+    if (full_from.size() != 2) fail($sformatf("the timetable fills the playout queue %0d times", full_from.size()));
+    wait (cycle == next_start + 70000);
+
     if (symbol_count != 16'(stored_total)) fail($sformatf("symbol_count %0d expected %0d", symbol_count, stored_total));
     $display("%0d playouts, %0d transmitted, %0d stored", playouts, transmitted, symbol_count);
-    if (playouts != 12 || transmitted != 8) fail("playout totals");
+    if (playouts != 30 || transmitted != 8 + planned_transmitted) fail("playout totals");
     if (errors == 0) $display("PASS scheduler");
     else $display("FAIL scheduler, %0d errors", errors);
     $finish;

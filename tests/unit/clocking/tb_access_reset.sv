@@ -1,0 +1,586 @@
+`timescale 1ns/1ps
+
+// Register file and core handshake, wired as the top wires them
+module access_copy (
+  input  logic        pclk,
+  input  logic        core_clock,
+  input  logic        core_rst_n,
+  input  logic        apb_presetn,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  output logic [31:0] read_register,
+  input  logic        symbol_short,
+  input  logic [15:0] symbol_count,
+  output logic        adapt_enable,
+  output logic [4:0]  step_shift,
+  output logic        access_request
+);
+
+  logic core_reset_n;
+  logic apb_reset_n;
+  logic access_write;
+  logic access_status;
+  logic write_adapt;
+  logic [4:0] write_step;
+  logic access_idle;
+  logic access_error;
+  logic [31:0] access_read_data;
+  logic switch_request;
+  logic switch_plan;
+  logic switch_idle;
+  logic plan_request;
+  logic plan_requested;
+
+  ecr_reset_sync u_core_reset_sync (
+    .clock(core_clock),
+    .reset_n_async(core_rst_n),
+    .scan_mode(1'b0),
+    .reset_n(core_reset_n)
+  );
+
+  ecr_reset_sync u_apb_reset_sync (
+    .clock(pclk),
+    .reset_n_async(apb_presetn),
+    .scan_mode(1'b0),
+    .reset_n(apb_reset_n)
+  );
+
+  ecr_apb_regs u_apb_regs (
+    .clock(pclk),
+    .reset_n(apb_reset_n),
+    .reset_both_n(core_rst_n | apb_presetn),
+    .test_enable(1'b0),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .on_osc_b(1'b0),
+    .core_reset_n(core_reset_n),
+    .access_request(access_request),
+    .access_write(access_write),
+    .access_status(access_status),
+    .write_adapt(write_adapt),
+    .write_step(write_step),
+    .access_idle(access_idle),
+    .access_error(access_error),
+    .access_read_data(access_read_data),
+    .switch_request(switch_request),
+    .switch_plan(switch_plan),
+    .switch_idle(switch_idle)
+  );
+
+  // The register file's read word register, which apb_pslverr forces to
+  // zero at the port
+  assign read_register = u_apb_regs.read_data;
+
+  ecr_config_sync u_config_sync (
+    .clock(core_clock),
+    .reset_n(core_reset_n),
+    .test_enable(1'b0),
+    .access_request(access_request),
+    .access_write(access_write),
+    .access_status(access_status),
+    .write_adapt(write_adapt),
+    .write_step(write_step),
+    .access_idle(access_idle),
+    .access_error(access_error),
+    .access_read_data(access_read_data),
+    .switch_request(switch_request),
+    .switch_plan(switch_plan),
+    .switch_idle(switch_idle),
+    .adapt_enable(adapt_enable),
+    .step_shift(step_shift),
+    .plan_request(plan_request),
+    .plan_requested(plan_requested),
+    .switch_done(1'b0),
+    .pilot_locked(1'b1),
+    .history_complete(1'b1),
+    .tx_active(1'b1),
+    .framed(1'b1),
+    .symbol_short(symbol_short),
+    .pilot_phase(2'd3),
+    .symbol_count(symbol_count)
+  );
+
+endmodule
+
+// One reset alone at the edge that serves or answers a register access.
+//
+// Three copies of the register file and its core handshake see the same
+// clocks and transfers. Each trial asserts one reset in every copy at the
+// same clock edge, 1 ps before it in copy 0, in its own time step in copy 1
+// and 1 ps after it in copy 2. A flop whose input changes within its setup
+// and hold window can take either value, so every flop at a unit's output
+// that the copies load differently at that edge may come from any copy. The
+// bench takes every such mix as a possible outcome and requires each to be
+// allowed. Flops inside the units are not mixed.
+module tb_access_reset;
+
+  localparam int COPIES = 3;
+  localparam realtime HALF_CORE = 4.557;
+  localparam realtime HALF_PCLK = 10.0;
+  localparam realtime SKEW = 0.001;
+  localparam realtime DRIVE = 1.0;
+  localparam logic [11:0] ADDRESS_CANCELLER = 12'h008;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
+  localparam logic [31:0] CANCELLER_OLD = 32'h0000_1001;
+  localparam logic [31:0] CANCELLER_WRITTEN = 32'h0000_0801;
+  localparam logic [15:0] COUNT = 16'hB6DB;
+  localparam logic [31:0] STATUS_LOW = 32'h0000_003F;
+  localparam int SHORT_SYMBOL_BIT = 8;
+
+  logic core_clock = 1'b0;
+  logic pclk = 1'b0;
+  logic symbol_short = 1'b0;
+
+  logic        core_rst_n [COPIES];
+  logic        apb_presetn [COPIES];
+  logic        apb_psel [COPIES];
+  logic        apb_penable [COPIES];
+  logic        apb_pwrite [COPIES];
+  logic [11:0] apb_paddr [COPIES];
+  logic [31:0] apb_pwdata [COPIES];
+  logic [31:0] apb_prdata [COPIES];
+  logic        apb_pready [COPIES];
+  logic        apb_pslverr [COPIES];
+  logic [31:0] read_register [COPIES];
+  logic        adapt_enable [COPIES];
+  logic [4:0]  step_shift [COPIES];
+  logic        access_request [COPIES];
+
+  logic [31:0] read_data [COPIES];
+  logic        read_error [COPIES];
+  bit          transfer_cut [COPIES];
+  logic [5:0]  loaded_canceller [COPIES];
+  logic [33:0] loaded_response [COPIES];
+  int          errors = 0;
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    access_copy u_copy (
+      .pclk(pclk),
+      .core_clock(core_clock),
+      .core_rst_n(core_rst_n[c]),
+      .apb_presetn(apb_presetn[c]),
+      .apb_psel(apb_psel[c]),
+      .apb_penable(apb_penable[c]),
+      .apb_pwrite(apb_pwrite[c]),
+      .apb_paddr(apb_paddr[c]),
+      .apb_pwdata(apb_pwdata[c]),
+      .apb_prdata(apb_prdata[c]),
+      .apb_pready(apb_pready[c]),
+      .apb_pslverr(apb_pslverr[c]),
+      .read_register(read_register[c]),
+      .symbol_short(symbol_short),
+      .symbol_count(COUNT),
+      .adapt_enable(adapt_enable[c]),
+      .step_shift(step_shift[c]),
+      .access_request(access_request[c])
+    );
+  end
+
+  initial forever #(HALF_CORE) core_clock = ~core_clock;
+  initial begin
+    #1.3;
+    forever #(HALF_PCLK) pclk = ~pclk;
+  end
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("FAIL %0t: %s", $realtime, message);
+    end
+  endtask
+
+  function automatic logic [31:0] canceller_word(input int c);
+    return {19'd0, step_shift[c], 7'd0, adapt_enable[c]};
+  endfunction
+
+  function automatic logic [31:0] status_word(input bit short_symbol);
+    return {COUNT, 7'd0, short_symbol, 8'd0} | STATUS_LOW;
+  endfunction
+
+  // APB master of one copy. Inputs change 1 ns after a pclk edge, and the
+  // response is read at the falling edge before the completing one. A
+  // transfer is dropped when its copy's APB reset cuts it.
+  task automatic apb_transfer(input int c, input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input bit aligned = 1'b0);
+    int waits;
+    if (!aligned) begin
+      @(posedge pclk);
+      #(DRIVE);
+    end
+    apb_psel[c] = 1'b1;
+    apb_penable[c] = 1'b0;
+    apb_pwrite[c] = write;
+    apb_paddr[c] = address;
+    apb_pwdata[c] = data;
+    transfer_cut[c] = 1'b0;
+    @(posedge pclk);
+    #(DRIVE);
+    apb_penable[c] = 1'b1;
+    waits = 0;
+    forever begin
+      @(negedge pclk);
+      if (!apb_presetn[c]) begin
+        transfer_cut[c] = 1'b1;
+        break;
+      end
+      if (apb_pready[c] === 1'b1) begin
+        break;
+      end
+      if (apb_pready[c] !== 1'b0) begin
+        fail($sformatf("copy %0d: apb_pready unknown", c));
+      end
+      waits++;
+      if (waits > 100) begin
+        fail($sformatf("copy %0d: transfer to 0x%03h hangs", c, address));
+        break;
+      end
+    end
+    read_data[c] = apb_prdata[c];
+    read_error[c] = apb_pslverr[c];
+    if (transfer_cut[c]) begin
+      apb_psel[c] = 1'b0;
+      apb_penable[c] = 1'b0;
+      return;
+    end
+    @(posedge pclk);
+    #(DRIVE);
+    apb_psel[c] = 1'b0;
+    apb_penable[c] = 1'b0;
+  endtask
+
+  task automatic write_all(input logic [11:0] address, input logic [31:0] data, input bit aligned = 1'b0);
+    fork
+      apb_transfer(0, 1'b1, address, data, aligned);
+      apb_transfer(1, 1'b1, address, data, aligned);
+      apb_transfer(2, 1'b1, address, data, aligned);
+    join
+  endtask
+
+  task automatic read_all(input logic [11:0] address, input bit aligned = 1'b0);
+    fork
+      apb_transfer(0, 1'b0, address, 32'd0, aligned);
+      apb_transfer(1, 1'b0, address, 32'd0, aligned);
+      apb_transfer(2, 1'b0, address, 32'd0, aligned);
+    join
+  endtask
+
+  task automatic pulse_short_symbol();
+    @(posedge core_clock);
+    #(DRIVE);
+    symbol_short = 1'b1;
+    @(posedge core_clock);
+    #(DRIVE);
+    symbol_short = 1'b0;
+  endtask
+
+  // Each copy's reset falls at edge_time plus its skew.
+  task automatic reset_copy(input int c, input realtime edge_time, input bit core_side);
+    #(edge_time + SKEW * (c - 1) - $realtime);
+    if (core_side) begin
+      core_rst_n[c] = 1'b0;
+    end else begin
+      apb_presetn[c] = 1'b0;
+    end
+  endtask
+
+  task automatic reset_at(input realtime edge_time, input bit core_side);
+    fork
+      reset_copy(0, edge_time, core_side);
+      reset_copy(1, edge_time, core_side);
+      reset_copy(2, edge_time, core_side);
+    join_none
+  endtask
+
+  task automatic release_resets();
+    @(posedge pclk);
+    #(DRIVE);
+    for (int c = 0; c < COPIES; c++) begin
+      core_rst_n[c] = 1'b1;
+      apb_presetn[c] = 1'b1;
+    end
+  endtask
+
+  task automatic check_known(string step);
+    for (int c = 0; c < COPIES; c++) begin
+      if ((^{apb_prdata[c], apb_pready[c], apb_pslverr[c], adapt_enable[c], step_shift[c], access_request[c]}) === 1'bx) begin
+        fail($sformatf("%s: copy %0d has an unknown output", step, c));
+      end
+    end
+  endtask
+
+  // CANCELLER cut by an APB reset
+  //
+  // The write of STEP 8 over STEP 16 differs in STEP bits 3 and 4, so a core
+  // that loads a mix of old, written and reset bits shows STEP 0 or 24, or
+  // ADAPT 0.
+  function automatic bit canceller_allowed(input logic [31:0] value);
+    return value === CANCELLER_OLD || value === CANCELLER_WRITTEN;
+  endfunction
+
+  task automatic check_canceller_mix(input string step);
+    logic [5:0] differ;
+    logic [5:0] mix;
+    differ = '0;
+    for (int c = 1; c < COPIES; c++) begin
+      differ |= loaded_canceller[c] ^ loaded_canceller[0];
+    end
+    for (int pick = 0; pick < 64; pick++) begin
+      mix = loaded_canceller[0] ^ (differ & 6'(pick));
+      if ((pick & ~differ) == 0 && !canceller_allowed({19'd0, mix[5:1], 7'd0, mix[0]})) begin
+        fail($sformatf("%s: the core can load CANCELLER 0x%08h (copies loaded STEP %0d, %0d, %0d and ADAPT %b, %b, %b)",
+                       step, {19'd0, mix[5:1], 7'd0, mix[0]}, loaded_canceller[0][5:1], loaded_canceller[1][5:1],
+                       loaded_canceller[2][5:1], loaded_canceller[0][0], loaded_canceller[1][0],
+                       loaded_canceller[2][0]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic canceller_trial(input int edges, input bit at_setup);
+    realtime edge_time;
+    string step;
+    if (at_setup) begin
+      step = "APB reset at the edge that takes the setup phase";
+    end else begin
+      step = $sformatf("APB reset at core edge %0d after access_request", edges);
+    end
+
+    write_all(ADDRESS_CANCELLER, CANCELLER_OLD);
+    for (int c = 0; c < COPIES; c++) begin
+      if (canceller_word(c) !== CANCELLER_OLD) begin
+        fail($sformatf("%s: copy %0d holds CANCELLER 0x%08h before the trial", step, c, canceller_word(c)));
+      end
+    end
+
+    fork
+      write_all(ADDRESS_CANCELLER, CANCELLER_WRITTEN);
+      begin
+        if (at_setup) begin
+          @(posedge pclk);
+          edge_time = $realtime + 2.0 * HALF_PCLK;
+        end else begin
+          @(posedge access_request[0]);
+          for (int k = 1; k < edges; k++) begin
+            @(posedge core_clock);
+          end
+          @(negedge core_clock);
+          edge_time = $realtime + HALF_CORE;
+        end
+        reset_at(edge_time, 1'b0);
+        #(edge_time - $realtime + 0.5);
+        for (int c = 0; c < COPIES; c++) begin
+          loaded_canceller[c] = {step_shift[c], adapt_enable[c]};
+        end
+      end
+    join
+    check_canceller_mix(step);
+
+    repeat (3) @(posedge pclk);
+    release_resets();
+
+    // An access set up after the reset waits for the cut one in the core.
+    read_all(ADDRESS_CANCELLER, 1'b1);
+    repeat (20) @(posedge core_clock);
+    for (int c = 0; c < COPIES; c++) begin
+      if (read_error[c] !== 1'b0 || read_data[c] !== canceller_word(c)) begin
+        fail($sformatf("%s: copy %0d read 0x%08h pslverr %b after the reset, the core holds 0x%08h", step, c,
+                       read_data[c], read_error[c], canceller_word(c)));
+      end
+      if (!canceller_allowed(canceller_word(c))) begin
+        fail($sformatf("%s: copy %0d holds CANCELLER 0x%08h, neither the old nor the written value", step, c,
+                       canceller_word(c)));
+      end
+      if (at_setup && c == 0 && canceller_word(c) !== CANCELLER_OLD) begin
+        fail($sformatf("%s: copy %0d took a write whose setup phase met the reset", step, c));
+      end
+    end
+    $display("%s: CANCELLER 0x%08h, 0x%08h, 0x%08h", step, canceller_word(0), canceller_word(1), canceller_word(2));
+    check_known(step);
+  endtask
+
+  // STATUS read answered at a core reset
+  //
+  // A response is the flops apb_pready, apb_pslverr and the read word
+  // register, which apb_pslverr forces to zero at the port. The mix is taken
+  // over these flops, since the port's data bits are no flops of their own.
+  // With apb_pready set the response must carry the whole word with
+  // apb_pslverr low, or apb_pslverr high with data 0, which the forcing
+  // gives whatever the register holds.
+  task automatic check_response_mix(input logic [31:0] word, input string step);
+    logic [33:0] differ;
+    logic [33:0] could_be_one;
+    logic [33:0] could_be_zero;
+    differ = '0;
+    could_be_one = '0;
+    could_be_zero = '0;
+    for (int c = 0; c < COPIES; c++) begin
+      could_be_one |= loaded_response[c];
+      could_be_zero |= ~loaded_response[c];
+    end
+    if (!could_be_one[33]) begin
+      return;
+    end
+    if (could_be_zero[32] && ((could_be_one[31:0] & ~word) != 0 || (could_be_zero[31:0] & word) != 0)) begin
+      fail($sformatf("%s: the read can complete with pslverr 0 and data other than 0x%08h (copies gave %s)", step,
+                     word, response_text()));
+    end
+  endtask
+
+  function automatic string response_text();
+    string text;
+    text = $sformatf("ready %b pslverr %b data 0x%08h", loaded_response[0][33], loaded_response[0][32],
+                     loaded_response[0][31:0]);
+    for (int c = 1; c < COPIES; c++) begin
+      text = {text, $sformatf("; ready %b pslverr %b data 0x%08h", loaded_response[c][33], loaded_response[c][32],
+                              loaded_response[c][31:0])};
+    end
+    return text;
+  endfunction
+
+  task automatic status_trial(input int edges);
+    realtime edge_time;
+    logic [31:0] word;
+    string step;
+    step = $sformatf("core reset at pclk edge %0d after the STATUS setup phase", edges);
+    word = status_word(1'b1);
+
+    pulse_short_symbol();
+    fork
+      read_all(ADDRESS_STATUS);
+      begin
+        @(posedge apb_psel[0]);
+        for (int k = 0; k < edges; k++) begin
+          @(posedge pclk);
+        end
+        @(negedge pclk);
+        edge_time = $realtime + HALF_PCLK;
+        reset_at(edge_time, 1'b1);
+        #(edge_time - $realtime + 0.5);
+        for (int c = 0; c < COPIES; c++) begin
+          loaded_response[c] = {apb_pready[c], apb_pslverr[c], read_register[c]};
+        end
+      end
+    join
+    check_response_mix(word, step);
+    for (int c = 0; c < COPIES; c++) begin
+      if (!(read_error[c] === 1'b0 && read_data[c] === word) && !(read_error[c] === 1'b1 && read_data[c] === 32'd0)) begin
+        fail($sformatf("%s: copy %0d completed with pslverr %b and data 0x%08h", step, c, read_error[c], read_data[c]));
+      end
+    end
+    $display("%s: %s", step, response_text());
+
+    repeat (2) @(posedge pclk);
+    release_resets();
+    repeat (6) @(posedge pclk);
+    read_all(ADDRESS_STATUS);
+    for (int c = 0; c < COPIES; c++) begin
+      if (read_error[c] !== 1'b0 || read_data[c] !== status_word(1'b0)) begin
+        fail($sformatf("%s: copy %0d read 0x%08h pslverr %b after the core reset", step, c, read_data[c],
+                       read_error[c]));
+      end
+    end
+    check_known(step);
+  endtask
+
+  // STATUS read cut by an APB reset, with SHORT_SYMBOL set. Whether or not
+  // the core served it, the next read returns the whole word and the one
+  // after it SHORT_SYMBOL 0.
+  task automatic cut_status_trial(input int edges);
+    realtime edge_time;
+    string step;
+    bit returned [COPIES];
+    step = $sformatf("APB reset at pclk edge %0d after the STATUS setup phase", edges);
+
+    pulse_short_symbol();
+    fork
+      read_all(ADDRESS_STATUS);
+      begin
+        @(posedge apb_psel[0]);
+        for (int k = 0; k < edges; k++) begin
+          @(posedge pclk);
+        end
+        @(negedge pclk);
+        edge_time = $realtime + HALF_PCLK;
+        reset_at(edge_time, 1'b0);
+      end
+    join
+    repeat (3) @(posedge pclk);
+    release_resets();
+    read_all(ADDRESS_STATUS, 1'b1);
+    for (int c = 0; c < COPIES; c++) begin
+      returned[c] = read_data[c][SHORT_SYMBOL_BIT];
+      if (read_error[c] !== 1'b0 || read_data[c] !== status_word(returned[c])) begin
+        fail($sformatf("%s: copy %0d read 0x%08h pslverr %b after the reset", step, c, read_data[c], read_error[c]));
+      end
+    end
+    read_all(ADDRESS_STATUS);
+    for (int c = 0; c < COPIES; c++) begin
+      if (read_error[c] !== 1'b0 || read_data[c] !== status_word(1'b0)) begin
+        fail($sformatf("%s: copy %0d read 0x%08h pslverr %b in the second read after the reset", step, c,
+                       read_data[c], read_error[c]));
+      end
+    end
+    $display("%s: SHORT_SYMBOL read after it %b, %b, %b", step, returned[0], returned[1], returned[2]);
+    check_known(step);
+  endtask
+
+  initial begin
+    for (int c = 0; c < COPIES; c++) begin
+      core_rst_n[c] = 1'b1;
+      apb_presetn[c] = 1'b1;
+      apb_psel[c] = 1'b0;
+      apb_penable[c] = 1'b0;
+      apb_pwrite[c] = 1'b0;
+      apb_paddr[c] = '0;
+      apb_pwdata[c] = '0;
+    end
+
+    // Both resets fall after time zero, so the asynchronous reset edge is seen
+    #1;
+    for (int c = 0; c < COPIES; c++) begin
+      core_rst_n[c] = 1'b0;
+      apb_presetn[c] = 1'b0;
+    end
+    #200;
+    release_resets();
+    #200;
+    check_known("after power-up");
+
+    canceller_trial(0, 1'b1);
+    for (int edges = 1; edges <= 5; edges++) begin
+      canceller_trial(edges, 1'b0);
+    end
+    for (int edges = 1; edges <= 9; edges++) begin
+      status_trial(edges);
+    end
+    for (int edges = 1; edges <= 7; edges++) begin
+      cut_status_trial(edges);
+    end
+
+    if (errors == 0) begin
+      $display("PASS tb_access_reset");
+    end else begin
+      $display("FAIL tb_access_reset: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #100000;
+    $display("FAIL tb_access_reset: watchdog");
+    $finish;
+  end
+
+endmodule
