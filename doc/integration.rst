@@ -7,16 +7,14 @@ south. This note gives the chip team what it needs to place, power, clock,
 time and test the block. The ports and registers are described in the
 interface description, and the design in the specification.
 
-Figures that come from a layout name its run in the run table. Run 23 is
-release 1.1's layout, and run 24, release 1.2's, is run 23 with the
-SHORT_SYMBOL change on Metal1 to Metal3. The outline, pins, clock tree,
-grid and cells are the same in both, and the clock arrivals, IR drop and
-power given here for run 23 hold for run 24 to within 1 ps, 0.01% and
-0.001 mW. Release 1.2's LEF and timing models are in
-``views/short_symbol``.
+The delivered layout is run 29, release 1.4, in the compact strip of
+section Outline and pins, with its LEF and timing models in ``views``.
+Sections that give run 23's figures describe release 1.1's longer strip,
+whose clock structure, grid, pin order and interfaces the compact strip
+keeps. Figures that come from a layout name its run in the run table.
 
-Outline and pins
-----------------
+Release 1.1 outline and pins
+----------------------------
 
 The die is 4,135.2 um by 1,047.06 um, a 4:1 east-west strip. The core is
 4,116.0 um by 1,024.38 um, with a margin of 9.6 um on the west and east
@@ -528,8 +526,8 @@ Item                                            Figure                          
 Duty cycle of ``osc_a_clk`` at its pad          49.74% to 50.26%, from the switch test           23
 =============================================== ================================================ ======
 
-Release 1.3 outline and pins
-----------------------------
+Outline and pins
+----------------
 
 Release 1.3 is release 1.2's function in a strip a fifth shorter, for a
 chip that places another block east of ours. The die is 3,307.68 um by

@@ -6,6 +6,9 @@ Each release is named by the commit that holds it.
 ============ ============ ==================================================
 Release      Commit       Layout
 ============ ============ ==================================================
+1.4          {COMMIT}      run 29, release 1.3's strip with short symbols
+                          dropped whole and register accesses kept whole
+                          under a reset of one domain
 1.3          09037e8      run 28, release 1.2's function in a strip a fifth
                           shorter
 1.2          61a04ce      run 24, run 23 with STATUS.SHORT_SYMBOL added by
@@ -30,6 +33,63 @@ the netlist switch test run on the final netlist, the switch test at one
 start offset in ``make signoff`` and at eight in ``make switch-sweep``.
 The RTL was frozen at commit 8ca1666, and the four changes since are given
 with their reasons in the record RTL freeze.
+
+Release 1.4
+-----------
+
+Release 1.4 mends three faults of the design and is laid out anew as run
+29, in release 1.3's strip with release 1.3's flow and settings. It is
+built from ``rtl/`` and ``tb/``, which now hold release 1.2's SHORT_SYMBOL
+change in place, by ``make final`` and ``make views``, and signed off by
+``signoff/haboob_ecr.toml``. Releases 1.1 to 1.3 build and sign off with
+``make signoff`` at commit b81b5be. Release 1.2's metal-only change, its
+patches and its scripts stay in ``eco/short_symbol``, outside the build and
+CI.
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+* A short symbol is dropped whole: it is counted and flagged in STATUS, its
+  playout slot leaves ``tx_valid`` low, and every complete symbol before
+  and after it goes out as received, 67,200 cycles after its own start
+  (interface description, Receive port). In release 1.3 it corrupted the
+  one or two symbols played before it.
+* A start on the first useful sample of the current symbol is taken, and
+  that symbol is then short. Release 1.3 ignored it and lost a symbol.
+* Up to eight symbols wait for playout, and a start that finds eight is
+  ignored.
+* A CANCELLER write cut by an APB reset takes effect whole or not at all,
+  and a read that meets a core reset completes whole or with
+  ``apb_pslverr`` high and data 0 (interface description, Resets).
+* The interface corrects the wait states of back-to-back accesses, the
+  response to an access near the fall of ``core_rst_n``, PLAN after an APB
+  reset alone, and the bounds of a switch's mute, clock stop and BUSY.
+
+============================== =====================================================
+Item                           Run 29
+============================== =====================================================
+{TABLE14}
+============================== =====================================================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The reference model does not frame short symbols, so the bench checks the
+  symbols after one by their timing, guard and MER, not bit for bit.
+* A dropped symbol's quarter of the pilot positions keeps older estimates,
+  whose time extrapolation then assumes an age one period too small, which
+  a changing channel shows in the next three symbols.
+* Three or more short symbols in a row can fill the playout queue. The
+  ignored start's symbol is then taken into the one before, and the pilot
+  phase is searched again, which mutes the transmitter for four symbols.
+* The register handshake's unit bench does not cover the core's read word
+  register opening its clock gate in reset, or a request raised while the
+  register file sees the core in reset.
+* ``osc_a_clk`` must keep its duty cycle within the window given in the
+  integration notes, section Oscillator duty cycle.
+* The limitations of release 1.1 below still hold where they concern the
+  flow and the models: the decap estimate, the fill, the IR feed, the
+  activity, the switch test's models, the MER figure and mutant 28.
 
 Release 1.3
 -----------

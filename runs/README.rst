@@ -41,6 +41,7 @@ Run Taps     Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area 
 26  12       hold [#]_        ..        ..        ..        ..       none  not kept          :doc:`compact`
 27  12       sign-off [#]_    +0.327    0.000     +0.045    0        0     2,409,160 (72%)   :doc:`compact`
 28  12       sign-off [#]_    +0.327    0.000     +0.045    0        0     2,409,160 (72%)   :doc:`compact`
+29  12       sign-off [#]_    {W29}    0.000     {H29}    0        0     {A29}   :doc:`short_symbols`
 === ======== ================ ========= ========= ========= ======== ===== ================= ========================
 
 .. [#] Stopped after the timing report on two unconstrained endpoints, the
@@ -106,12 +107,15 @@ Run Taps     Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area 
    in the ECO stage, built by ``make compact-final`` and signed off in
    ``make signoff``. Shift port skew 0.872 ns against 1.2. Placement, and
    so the area, is run 27's.
+.. [#] Release 1.4: run 28's strip, flow and settings on the RTL with short
+   symbols dropped whole and register accesses kept whole under a reset of
+   one domain, built by ``make final`` and signed off in ``make signoff``.
 
-``signoff.csv`` holds run 23's main figures, written by ``signoff run
-signoff/haboob_ecr.toml --record``, and run 24's under
-``haboob_ecr_short_symbol``. Runs 12 to 14 ran the clock tree stage and later ones from run 11's scan
+``signoff.csv`` holds run 29's main figures, written by ``signoff run
+signoff/haboob_ecr.toml --record``. Runs 12 to 14 ran the clock tree stage and later ones from run 11's scan
 database, with timing on placement parasitics, except for runs 12 and 13,
-whose figures are from global route. Run 24 is the current routed layout, and run 23 the layout it changes. Run 28 is release 1.3's layout, in the shorter strip.
+whose figures are from global route. Run 29 is the current layout, release 1.4. Runs 23, 24 and 28 are the
+layouts of releases 1.1 to 1.3, which build at commit b81b5be.
 Run 7 was the first routed. Run 5's core, 4,116.0 x
 1,024.38 um, is now the frozen outline. Run 5's long paths, all RTL paths
 of one cycle, were:

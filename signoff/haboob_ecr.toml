@@ -125,6 +125,13 @@ reason = "Both resets together clear a pending bandwidth change and a pending re
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "apb_presetn"]
+to = ["u_apb_regs.u_fields_gate.u_cell.SCE"]
+modes = ["func8", "func7"]
+reason = "Both resets together hold the access fields' clock gate open, with an unsynchronized release, which is safe because the fields are reset by the same signal while it is low, and at its release no request is up, so a clock edge the release cuts short can only load fields that the next access loads again one cycle before its request rises."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_presetn"]
 modes = ["shift"]
 reason = "In scan shift both reset synchronizers pass their ports straight to the registers, and the tester holds both resets inactive while it shifts."
 

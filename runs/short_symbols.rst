@@ -1,0 +1,98 @@
+Short symbols and register resets, run 29
+=========================================
+
+Run 29 is release 1.4: the compact strip of release 1.3 laid out from the
+RTL with three faults mended. All three were in the design since release
+1.2 or before, and run 28's layout carries them.
+
+Faults and fixes
+----------------
+
+A short symbol (the next ``rx_sym_start`` comes with useful sample *s* and
+*s* + *g* < 2,048) was stored with the first write of the next useful part,
+up to 24,000 cycles before the timetable expected the next store. Its store
+restarted the scheduler's one pass timeline, so the complete symbol before
+it never got its inverse transform and went out as equalized bins. Its
+equalization, in the transmit buffer given by the parity of its start, wrote
+the buffer that the symbol two before was still playing, and the next
+symbol filled the receive buffer that the symbol before was still being
+equalized from. On the bench's stream with symbol 5 cut at its useful
+sample 1,608, symbol 4 went out at -33.2 dB and symbol 3's guard differed
+from its useful part in all 64 samples.
+
+The framer now reports a short store as ``symbol_short`` and writes the next
+symbol over the short one in the same receive buffer. The scheduler starts
+no timeline for a short symbol and leaves its slot muted, transmit buffers
+alternate over processed symbols, and ``pilot_step`` tells the pilot pass how
+many symbols were dropped, so the phase tracking does not lose lock. The
+playout queue holds eight symbols, and the framer ignores a start that finds
+it full. Complete symbols are stored at least 24,576 cycles apart, which the
+plan's timetable now derives.
+
+The framer treated a start on the sample that begins the useful part as a
+start inside the guard, since ``guard_pending`` clears only at that
+sample's edge. It now takes it.
+
+An APB reset alone cleared the access fields at once while the core could
+still serve the request from its synchronizer, so a CANCELLER write could
+load a mix of old, written and reset bits. A core reset raised
+``access_error`` asynchronously, and the register file sampled it into
+``apb_pslverr`` and into the enable of every ``apb_prdata`` flop, so a read
+could complete with ``apb_pslverr`` low and some bits cleared. The request
+and its fields now clear only with both resets, load a cycle ahead of the
+request and only while it is low, and ``access_owned`` keeps a new access
+from taking a cut access's response. The core's read word holds through a
+core reset, the error enters ``apb_pslverr`` alone, and ``apb_prdata`` is the
+read word forced to zero by it. The plan's review of these changes (case F7
+of the design review) found that the register file could refuse an access
+and raise its request in the same cycle, while it saw the core idle but not
+yet out of reset. No request now rises while it sees the core in reset.
+
+The bench tests and their failures on the old RTL are in the verification
+notes, section SHORT_SYMBOL and short symbols.
+
+Run
+---
+
+Synthesis gave 2,253,421 um2 of cells and SRAMs. The outline, settings and
+flow are run 28's.
+
+============================ ===================== =====================
+Stage                        Setup, func8 (ns)     Hold (ns)
+============================ ===================== =====================
+placement                    +0.341                ..
+clock tree                   +0.059                +0.097
+shift hold                   ..                    +0.031
+global route                 -0.573 (TNS -16.1)    +0.119
+sign-off                     {SETUP8}              {HOLD}
+============================ ===================== =====================
+
+Global route had no overflow, with Metal2 at 54.99%, Metal3 53.74%,
+Metal4 12.54% and Metal5 18.61%. Detailed route ended with no violation.
+The ECO stage put the switch registers' clock delay in again (``eco: 4
+switch register clock nets delayed``, ``eco: 11 new or resized cells``,
+``eco: 71 nets to route again``), with shift hold at +0.026 ns.
+
+{SIGNOFF}
+
+Before and after
+----------------
+
+============================== ================= =================
+Item                           Run 28            Run 29
+============================== ================= =================
+{COMPARE}
+============================== ================= =================
+
+What failed or went unchecked
+-----------------------------
+
+A first build of the same RTL without the last handshake fix was signed
+off in a scratch copy of the project. Its crossing check failed on one
+unlisted crossing, both resets reaching the test enable of the access
+fields' clock gate, which the fields' reset by both resets brings. The
+configuration now lists it with its reason. Its ``func7`` setup figure is
+0 ns, a path from ``on_osc_b_reg`` into a scan lockup latch that borrows
+time.
+
+{UNCHECKED}
