@@ -6,7 +6,7 @@ Each release is named by the commit that holds it.
 ============ ============ ==================================================
 Release      Commit       Layout
 ============ ============ ==================================================
-1.4          {COMMIT}      run 29, release 1.3's strip with short symbols
+1.4          285627a      run 29, release 1.3's strip with short symbols
                           dropped whole and register accesses kept whole
                           under a reset of one domain
 1.3          09037e8      run 28, release 1.2's function in a strip a fifth
@@ -68,7 +68,17 @@ Changes since 1.3
 ============================== =====================================================
 Item                           Run 29
 ============================== =====================================================
-{TABLE14}
+setup, slow corner             func8 +0.284 ns, func7 +0.947 ns, shift +12.52 ns
+hold, every mode and corner    +0.043 ns at worst (fast corner)
+core clock insertion and skew  2.351 ns and 0.405 ns (func8, slow corner)
+rise minus fall at any sink    41.0 ps at worst (func8, slow corner), over the
+                               plan's 40 ps
+port skew, shift               0.914 ns, limit 1.2
+netlist switch test            five switches pass at the slow and fast corners,
+                               shortest phase 4.531 ns, framing within 25,374
+                               cycles
+static IR drop                 0.355% (4.26 mV), on 40.14 mW
+DRC and LVS                    clean, with the kit's extra DRC rules
 ============================== =====================================================
 
 Known limitations

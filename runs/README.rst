@@ -41,7 +41,7 @@ Run Taps     Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area 
 26  12       hold [#]_        ..        ..        ..        ..       none  not kept          :doc:`compact`
 27  12       sign-off [#]_    +0.327    0.000     +0.045    0        0     2,409,160 (72%)   :doc:`compact`
 28  12       sign-off [#]_    +0.327    0.000     +0.045    0        0     2,409,160 (72%)   :doc:`compact`
-29  12       sign-off [#]_    {W29}    0.000     {H29}    0        0     {A29}   :doc:`short_symbols`
+29  12       sign-off [#]_    +0.284    0.000     +0.043    0        0     2,557,119 (76%)   :doc:`short_symbols`
 === ======== ================ ========= ========= ========= ======== ===== ================= ========================
 
 .. [#] Stopped after the timing report on two unconstrained endpoints, the

@@ -64,7 +64,7 @@ placement                    +0.341                ..
 clock tree                   +0.059                +0.097
 shift hold                   ..                    +0.031
 global route                 -0.573 (TNS -16.1)    +0.119
-sign-off                     {SETUP8}              {HOLD}
+sign-off                     +0.284                +0.043
 ============================ ===================== =====================
 
 Global route had no overflow, with Metal2 at 54.99%, Metal3 53.74%,
@@ -73,7 +73,29 @@ The ECO stage put the switch registers' clock delay in again (``eco: 4
 switch register clock nets delayed``, ``eco: 11 new or resized cells``,
 ``eco: 71 nets to route again``), with shift hold at +0.026 ns.
 
-{SIGNOFF}
+The complete sign-off run in ``make signoff`` ended in
+``SIGNOFF PASS haboob_ecr`` on commit c81c05a, and its figures are recorded
+in ``runs/signoff.csv`` at commit 285627a.
+Setup is +0.284 ns in func8, +0.947 ns in func7 and +12.52 ns in shift at the
+slow corner, hold +0.043 ns at worst at the fast corner, shift port skew
+0.914 ns against 1.2, static IR drop 0.355% (4.26 mV) on 40.14 mW, and
+DRC with the kit's extra rules and LVS are clean. The netlist
+switch test passed its five switches at the slow and fast corners, with a
+shortest phase of 4.531 ns (root, low, slow corner) and framing within 25,374
+cycles. The scan flush passed 8 chains of 845 or 846 registers with no
+error, every spare flop is on a chain, and the decap report counts 45,728
+cells and 1,408 pF (estimate).
+
+Our own clock report fails on one item:
+
+.. code-block:: text
+
+   func8 slow: rise minus fall 41.0 ps at u_fft.butterfly_real[14]_reg/CLK, sinks from -16.3 to 41.0 ps
+   func8 slow: FAIL rise and fall differ by 41.0 ps, over 40
+
+Run 28 gave 36.9 ps on the same tree structure. The difference gathered on
+that sink's path grew with the new placement. It stands in
+``signoff/pending``.
 
 Before and after
 ----------------
@@ -81,7 +103,15 @@ Before and after
 ============================== ================= =================
 Item                           Run 28            Run 29
 ============================== ================= =================
-{COMPARE}
+setup func8, slow (ns)         +0.327            +0.284
+hold, worst (ns)               +0.045            +0.043
+shift port skew (ns)           0.808             0.914
+insertion func8, slow (ns)     2.395             2.351
+skew func8, slow (ns)          0.495             0.405
+rise minus fall, worst (ps)    36.9              41.0
+IR drop, worst                 0.384%            0.355%
+power (mW)                     39.36             40.14
+shortest switch phase (ns)     4.531             4.531
 ============================== ================= =================
 
 What failed or went unchecked
@@ -95,4 +125,6 @@ configuration now lists it with its reason. Its ``func7`` setup figure is
 0 ns, a path from ``on_osc_b_reg`` into a scan lockup latch that borrows
 time.
 
-{UNCHECKED}
+The eight-offset switch sweep was not run on run 29. The model does not
+frame short symbols, so the bench checks the symbols after them by timing,
+guard and MER. ``make signoff`` ended with a failure, the clock report's.
