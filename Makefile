@@ -288,10 +288,10 @@ signoff:
 	exit $$status
 
 # Continuous integration
-# The parts run in two lines side by side, each part with its own log in
+# The parts run in three lines side by side, each part with its own log in
 # build/ci. Every part runs even when another fails, and the target fails
-# if any part failed. The flow's OpenROAD runs take 8 threads, and the
-# other line takes the remaining cores.
+# if any part failed. The lines take 8, 4 and 3 of the 15 cores: the flow's
+# OpenROAD runs, the SHORT_SYMBOL mutants and sign-off's checks.
 CI := $(BUILD)/ci
 CI_PART := scripts/ci_part run $(CI)
 CI_CHECKS := lock,design,bench,coverage,mutants
@@ -305,8 +305,8 @@ ci:
 	{ $(CI_PART) fourstate tests/fourstate/run; \
 		$(CI_PART) proofs tests/proofs/run; \
 		$(CI_PART) shift-gates tests/shift_gates/run; \
-		$(CI_PART) short-symbol-mutants "BUILD=$(BUILD) tests/short_symbol/run"; \
-		$(CI_PART) signoff "signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j 4 --out $(BUILD)/signoff-ci"; } & \
+		$(CI_PART) short-symbol-mutants "BUILD=$(BUILD) tests/short_symbol/run"; } & \
+	{ $(CI_PART) signoff "signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j 3 --out $(BUILD)/signoff-ci"; } & \
 	wait
 	@scripts/ci_part summary $(CI) $(CI_PARTS)
 
