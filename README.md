@@ -107,7 +107,7 @@ missing (make, gawk and NumPy among them) and runs `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | in two lines side by side: the flow through placement, `signoff run --early` on the placed database and the floorplan check, and the four-state start-up, the proofs, the shift gate check, the SHORT_SYMBOL mutants and sign-off's lock, design, bench, coverage and mutant checks |
+| `make ci` | in three lines side by side: the flow through placement, `signoff run --early` on the placed database and the floorplan check; the four-state start-up, the proofs, the shift gate check and the SHORT_SYMBOL mutants; and sign-off's lock, design, bench, coverage and mutant checks. On a clean clone with an empty `HOME`, `.ci/run` passed in about 31 minutes |
 | `make place` | synthesis, floorplan, power grid, placement |
 | `make final` | spare cells, scan, clock tree, shift hold, routing, the fix-up stage, GDS and the final database |
 | `make views`, `make views-update` | the hand-off views in `build/views` (GDS, LEF, Liberty, netlist, SPEF, SDC), and the copy of the built LEF and Liberty over those in `views/` |
