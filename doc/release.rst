@@ -75,6 +75,7 @@ rise minus fall at any sink    41.0 ps at worst (func8, slow corner), over the
                                plan's 40 ps
 port skew, shift               0.914 ns, limit 1.2
 netlist switch test            five switches pass at the slow and fast corners,
+                               and at eight offsets at the slow corner,
                                shortest phase 4.531 ns, framing within 25,374
                                cycles
 static IR drop                 0.355% (4.26 mV), on 40.14 mW

@@ -125,6 +125,10 @@ configuration now lists it with its reason. Its ``func7`` setup figure is
 0 ns, a path from ``on_osc_b_reg`` into a scan lockup latch that borrows
 time.
 
-The eight-offset switch sweep was not run on run 29. The model does not
+The eight-offset switch sweep (``make switch-sweep SWEEP_JOBS=5``) passed
+at all eight ``osc_b`` offsets at the slow corner, each with a shortest
+phase of 4.531 ns and framing within 25,373 cycles. Its fast-corner run at
+the offset with the shortest phase had not finished when this record was
+written. The model does not
 frame short symbols, so the bench checks the symbols after them by timing,
 guard and MER. ``make signoff`` ended with a failure, the clock report's.

@@ -42,7 +42,7 @@ channel where the logic and the clock trunk sit.
 | Core clock insertion, slow corner with OCV | at most 2.7 ns | 2.351 ns in func8, 2.298 ns in func7 |
 | Core clock skew, slow corner | at most 0.6 ns | 0.405 ns, and shift port skew 0.914 ns against 1.2 |
 | Rise and fall difference, func8 and func7 | at most 40 ps at every corner (plan) | slow 41.0 ps in func8 (missed by 1.0 ps) and 38.5 ps in func7, typical 33.1 and 34.5 ps, fast 17.6 and 19.7 ps |
-| Netlist switch test | no core pulse under 4.5 ns, framing within 80,000 cycles | five switches pass at the slow and fast corners, shortest phase 4.531 ns, framing within 25,374 cycles |
+| Netlist switch test | no core pulse under 4.5 ns, framing within 80,000 cycles | five switches pass at the slow and fast corners, and at eight `osc_b` offsets at the slow corner, shortest phase 4.531 ns, framing within 25,374 cycles |
 | Global route overflow | none | none |
 | Detailed route violations | none | 0, no antenna net |
 | DRC, kit deck with its extra rules | no violation | none, and LVS clean |
