@@ -359,8 +359,10 @@ interface description (Changing the bandwidth):
    once the pilot history is complete again.
 
 Both oscillators must run through a switch. The neighbours must accept a
-low phase of up to 40.4 ns in ``rx_clk`` and ``tx_clk``, which a reset that
-meets a switch gives, or both resets returning the clock to ``osc_a``.
+low phase in ``rx_clk`` and ``tx_clk`` of up to 37.1 ns in a switch, 41.7
+ns when both resets return the clock from ``osc_b`` to ``osc_a``, and 68.4
+ns (7.5 ``osc_a`` periods) when both resets meet a switch's clock stop
+(interface description, Changing the bandwidth).
 
 =============================================== ================================================ ======
 Netlist switch test                             Result                                           Run

@@ -33,10 +33,14 @@ next symbol's first guard sample, and the current symbol is short. An
 before useful sample 0. It is also ignored while eight symbols wait for
 their playout, which is when it comes less than 67,200 cycles after the
 eighth accepted start before it. Only two or more short symbols in a row
-can make eight wait. The symbol in progress then takes the ignored symbol's
-samples as its own, and since the pilot phase is then expected one symbol
-short, the phase is searched again and the transmitter stays muted until the
-pilot history is complete again.
+can make eight wait. A symbol in progress that takes samples after such a
+start takes them as its own and is dropped like a short symbol, whether it
+reaches 2,048 useful samples or is cut short. The next complete symbol
+clears the pilot history and searches the pilot phase again, so it and the
+two complete symbols after it are muted, and the third after it is played
+again. With no symbol in progress the ignored symbol's samples are lost,
+and nothing is stored or counted. A start ignored in a guard is taken as a
+stray pulse, and its symbol carries on.
 
 A short symbol is stored as it stands, counted in SYMBOL_COUNT and flagged
 in SHORT_SYMBOL, and then dropped (design specification, section
@@ -115,7 +119,7 @@ STATUS crosses into the core and back, so ``apb_pready`` stays low for a few
 cycles. With the core on either oscillator and ``pclk`` at 50 MHz, an access
 to CANCELLER or STATUS takes 4 to 5 wait states, and one more when it is set
 up right after another such access, because the handshake first returns to
-idle. During a clock switch the core clock stops for up to 40.4 ns, which
+idle. During a clock switch the core clock stops for up to 37.1 ns, which
 adds up to two wait states. Apart from an access that waits for one cut by
 an APB reset (section Resets), nothing else delays an access, and no access
 waits for a core in reset.
@@ -138,9 +142,14 @@ A switch, as the system controller sees it:
    it ``rx_clk`` and ``tx_clk``, stops and restarts on the new oscillator.
    From the old clock's last fall to the first rise on the new oscillator it
    stays low for 22.1 to 37.1 ns, three to four new periods counted from the
-   old clock's last rise. When a reset meets a switch, or both resets return
-   the clock to ``osc_a``, it stays low for up to 40.4 ns. No clock pulse is
-   shortened.
+   old clock's last rise. A reset of one domain alone does not act on the
+   clock switch, whose stop keeps these bounds. Both resets cancel a switch or
+   leave ``osc_b``, and ``osc_a`` then takes over once its own synchronizers
+   have seen them, three to four ``osc_a`` periods after the resets. Within a
+   switch's stop the clock then stays low for at most 7.5 ``osc_a`` periods
+   (68.4 ns) from its last fall, and on ``osc_b`` with no switch for at most
+   half an ``osc_b`` period and four ``osc_a`` periods (41.7 ns). No clock
+   pulse is shortened.
 3. PLAN reads the new plan within three ``pclk`` cycles of the new oscillator
    taking over the core. BUSY stays 1 until the core has reported the switch
    complete and the framer waits for the next ``rx_sym_start``, within 10
@@ -161,9 +170,10 @@ SHORT_SYMBOL
 
 SHORT_SYMBOL tells the system controller that the framer has stored a short
 symbol (section Receive port) since STATUS was last read. The store goes
-with the residual write of the sample that begins the next useful part, so
-it comes a few core cycles after that sample, once the canceller has
-returned its residual. SHORT_SYMBOL is set in the core cycle of the store
+with the residual write of the sample that begins the next useful part, or
+of useful sample 2,047 for a symbol dropped after an ignored start, so it
+comes a few core cycles after that sample, once the canceller has returned
+its residual. SHORT_SYMBOL is set in the core cycle of the store
 and stays set until a STATUS read clears it.
 
 A STATUS read that the core serves returns SHORT_SYMBOL as it stood before

@@ -90,9 +90,10 @@ Known limitations
 * A dropped symbol's quarter of the pilot positions keeps older estimates,
   whose time extrapolation then assumes an age one period too small, which
   a changing channel shows in the next three symbols.
-* Three or more short symbols in a row can fill the playout queue. The
-  ignored start's symbol is then taken into the one before, and the pilot
-  phase is searched again, which mutes the transmitter for four symbols.
+* Two or more short symbols in a row can fill the playout queue. The
+  symbol in progress then takes the ignored start's samples and is played
+  like a complete symbol, with the carriers of the symbols that it took in.
+  Release 1.5 drops it.
 * The register handshake's unit bench does not cover the core's read word
   register opening its clock gate in reset, or a request raised while the
   register file sees the core in reset.

@@ -769,8 +769,13 @@ short or started early:
   1/8 stored 700 samples early,
 * a start on the first useful sample of a symbol at guard 1/8 (its 257th
   sample) and again at guard 1/4 (its 513th),
-* starts 64 samples apart until one finds eight symbols waiting, which must
-  be ignored, with its symbol played whole.
+* starts 64 samples apart until one finds eight symbols waiting. That start
+  and the next are ignored, the first bringing a symbol that is only a guard
+  and the second a whole symbol. The symbol in progress takes their samples,
+  and its slot must stay silent. SHORT_SYMBOL must read 0 2,000 samples into
+  it and 1 after its store, with SYMBOL_COUNT one higher. The complete symbol
+  after the ignored ones must read HISTORY_COMPLETE 0 after its pilot pass,
+  it and the next two must be muted, and the fourth must be played.
 
 Symbols 3 and 4 are compared bit for bit with the case's expected output.
 They are received before anything is sent, so ADAPT and the coupling cannot
@@ -789,7 +794,11 @@ against its input``, ``short symbol 5, next start at its sample 1,608: its
 slot has tx_valid high in 1672 and tx_sym_start in 1 of 1672 output ticks``,
 ``STATUS.SHORT_SYMBOL 0 once the useful part after symbol P at guard 1/8
 begins, expected 1`` and ``symbol Q, started on the first useful sample of P
-at guard 1/8: no tx_sym_start at output tick 35028``.
+at guard 1/8: no tx_sym_start at output tick 35028``. On the RTL before
+the merged-symbol change it failed with ``STATUS.SHORT_SYMBOL 0 after the
+store of the merged symbol, expected 1`` and ``symbol merged with the two
+ignored ones: its slot has tx_valid high in 2176 and tx_sym_start in 1 of
+2240 output ticks``.
 
 Resets at the serving edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -829,8 +838,8 @@ SHORT_SYMBOL mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's mutant draw takes no mutant from the few lines of the
-SHORT_SYMBOL logic, so ``make short-symbol-mutants``
-(``tests/short_symbol/run``) builds eleven of our own into copies of the RTL
+SHORT_SYMBOL logic and the merged symbol, so ``make short-symbol-mutants``
+(``tests/short_symbol/run``) builds thirteen of our own into copies of the RTL
 and runs the seven runs that read STATUS on each. A framer mutant that
 survives them also runs the framer's unit bench.
 
@@ -848,12 +857,18 @@ Mutant   Change                                                       Caught by
 9        never set                                                    ``guards`` and three more
 10       no core reset                                                ``core_reset``, ``both_resets``
 11       flag at bit 9                                                ``guards`` and three more
+12       a start ignored on useful sample 0 does not merge the symbol the framer's unit bench
+13       the pilot history cleared at the next short store instead    ``both_resets``
+         of the next complete one
 ======== ============================================================ ==============================
 
 Mutant 3 differs from the RTL only when ``framer_hold`` rises in the four
 cycles between the sample that begins the next useful part and its write,
 which no top-level run can time. The framer's unit bench has that case and
-fails on it with ``stored without a symbol``.
+fails on it with ``stored without a symbol``. In ``both_resets`` the second
+ignored start comes in mid-symbol and merges the symbol anyway, so mutant
+12 is caught only by the framer's unit bench, whose case with the start on
+useful sample 0 and the next start sent whole fails on it.
 
 Checks and proofs beside the runs
 ---------------------------------

@@ -5,7 +5,9 @@
 // that lacks a few samples finishes from the next symbol's guard, whose own
 // guard count runs from its start meanwhile. A symbol still being written when
 // the next useful part begins is short: it is reported by symbol_short instead
-// of symbol_stored, and the next symbol overwrites its buffer.
+// of symbol_stored, and the next symbol overwrites its buffer. A symbol that
+// takes the samples of a start ignored for a full playout queue is reported
+// short as well, with symbol_merged.
 module ecr_rx_framer #(
   parameter int CANCEL_LATENCY = 4
 ) (
@@ -29,6 +31,7 @@ module ecr_rx_framer #(
   output logic [1:0]  symbol_guard,
   output logic        symbol_stored,
   output logic        symbol_short,
+  output logic        symbol_merged,
   output logic        stored_buffer,
   output logic        fill_buffer,
   output logic        framed,
@@ -92,6 +95,8 @@ module ecr_rx_framer #(
 
   logic        sample_event;
   logic        accept_start;
+  logic        queue_ignored;
+  logic        writing_merged;
   logic        begin_useful;
   logic        write_old;
   logic        old_complete;
@@ -102,6 +107,7 @@ module ecr_rx_framer #(
   assign sample_event = port_valid & !framer_hold;
   assign begin_useful = sample_event & guard_pending & guard_remaining == 9'd0;
   assign accept_start = sample_event & port_start & (!guard_pending | begin_useful) & !playout_full;
+  assign queue_ignored = sample_event & port_start & (!guard_pending | begin_useful) & playout_full;
   assign write_old = sample_event & writing & !begin_useful;
   assign old_complete = write_old & useful_index == LAST_USEFUL;
   assign guard_length_less_one = 9'((10'd64 << port_guard) - 10'd1);
@@ -114,6 +120,7 @@ module ecr_rx_framer #(
   logic        tag_buffer;
   logic        tag_stored;
   logic        tag_short;
+  logic        tag_merged;
   logic        tag_stored_buffer;
 
   ecr_clock_gate u_frame_gate (
@@ -139,7 +146,9 @@ module ecr_rx_framer #(
       tag_buffer <= 1'b0;
       tag_stored <= 1'b0;
       tag_short <= 1'b0;
+      tag_merged <= 1'b0;
       tag_stored_buffer <= 1'b0;
+      writing_merged <= 1'b0;
     end else if (framer_hold) begin
       framed <= 1'b0;
       guard_pending <= 1'b0;
@@ -148,6 +157,8 @@ module ecr_rx_framer #(
       tag_write <= 1'b0;
       tag_stored <= 1'b0;
       tag_short <= 1'b0;
+      tag_merged <= 1'b0;
+      writing_merged <= 1'b0;
     end else if (sample_event) begin
       if (accept_start) begin
         framed <= 1'b1;
@@ -171,6 +182,20 @@ module ecr_rx_framer #(
       end else if (write_old) begin
         writing <= !old_complete;
         useful_index <= useful_index + 11'd1;
+        if (old_complete & writing_merged) begin
+          next_buffer <= writing_buffer;
+        end
+      end
+
+      // A start ignored for a full queue brings samples that the symbol in
+      // progress takes as its own, from this sample on. That symbol is then
+      // dropped like a short one. A start in a guard is taken as a stray pulse.
+      if (begin_useful) begin
+        writing_merged <= queue_ignored;
+      end else if (write_old & old_complete) begin
+        writing_merged <= 1'b0;
+      end else if (write_old & queue_ignored) begin
+        writing_merged <= 1'b1;
       end
 
       // A symbol that is still writing when the next one's useful part
@@ -178,13 +203,15 @@ module ecr_rx_framer #(
       tag_write <= write_old | begin_useful;
       tag_index <= begin_useful ? 11'd0 : useful_index;
       tag_buffer <= begin_useful & !writing ? next_buffer : writing_buffer;
-      tag_stored <= old_complete;
-      tag_short <= begin_useful & writing;
+      tag_stored <= old_complete & !writing_merged;
+      tag_short <= (begin_useful & writing) | (old_complete & writing_merged);
+      tag_merged <= ((begin_useful & writing) | old_complete) & writing_merged;
       tag_stored_buffer <= writing_buffer;
     end else if (residual_valid) begin
       tag_write <= 1'b0;
       tag_stored <= 1'b0;
       tag_short <= 1'b0;
+      tag_merged <= 1'b0;
     end
   end
 
@@ -224,6 +251,7 @@ module ecr_rx_framer #(
       write_sample <= '0;
       symbol_stored <= 1'b0;
       symbol_short <= 1'b0;
+      symbol_merged <= 1'b0;
       stored_buffer <= 1'b0;
       fill_buffer <= 1'b0;
     end else begin
@@ -235,6 +263,7 @@ module ecr_rx_framer #(
       write_sample <= write_request ? {residual_q, residual_i} : '0;
       symbol_stored <= write_request & tag_stored;
       symbol_short <= write_request & tag_short;
+      symbol_merged <= write_request & tag_merged;
       if (write_request & (tag_stored | tag_short)) begin
         stored_buffer <= tag_stored_buffer;
       end

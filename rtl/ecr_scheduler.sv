@@ -3,7 +3,8 @@
 // cycle count reaches its due cycle. Each symbol_stored starts a timeline that
 // issues the pass starts at fixed offsets, gives the symbol the next transmit
 // buffer and decides at the weights pass whether it is transmitted. A short
-// symbol is dropped, so its entry keeps its transmit flag low. A plan request
+// symbol is dropped, so its entry keeps its transmit flag low. After a merged
+// one, the next stored symbol clears the pilot history. A plan request
 // aborts and flushes everything, mutes, holds the framer and loads the clock
 // switch.
 module ecr_scheduler (
@@ -14,6 +15,7 @@ module ecr_scheduler (
   input  logic [1:0]  symbol_guard,
   input  logic        symbol_stored,
   input  logic        symbol_short,
+  input  logic        symbol_merged,
   input  logic        stored_buffer,
   input  logic        history_complete,
   input  logic        pilot_locked,
@@ -66,6 +68,8 @@ module ecr_scheduler (
   logic flush;
   logic switch_complete;
   logic reset_seen;
+  logic phase_lost;
+  logic take_stored;
 
   assign flush = plan_request & !switching;
   assign switch_complete = switching & !load_pending & !plan_load & plan_active == plan_select;
@@ -85,7 +89,7 @@ module ecr_scheduler (
     end else begin
       reset_seen <= 1'b1;
       abort <= flush;
-      history_clear <= flush | !reset_seen;
+      history_clear <= flush | !reset_seen | (take_stored & phase_lost);
       plan_load <= load_pending;
       load_pending <= flush;
       switch_done <= switch_complete;
@@ -113,7 +117,6 @@ module ecr_scheduler (
   logic [1:0]  dropped_count;
   logic        push;
   logic        pop;
-  logic        take_stored;
   logic        take_short;
   logic        decide;
   logic [2:0]  processing_entry;
@@ -162,6 +165,7 @@ module ecr_scheduler (
       stored_pointer <= '0;
       process_parity <= 1'b0;
       dropped_count <= '0;
+      phase_lost <= 1'b0;
       playout_start <= 1'b0;
       playout_buffer <= 1'b0;
       playout_transmit <= 1'b0;
@@ -175,6 +179,7 @@ module ecr_scheduler (
         stored_pointer <= '0;
         process_parity <= 1'b0;
         dropped_count <= '0;
+        phase_lost <= 1'b0;
       end else begin
         if (push) begin
           write_pointer <= write_pointer + 4'd1;
@@ -189,11 +194,15 @@ module ecr_scheduler (
         if (take_stored | take_short | (pop & stored_pointer == read_pointer)) begin
           stored_pointer <= stored_pointer + 4'd1;
         end
+        // The starts ignored while a merged symbol was written are not
+        // counted, so the symbol after it searches the pilot phase again.
         if (take_stored) begin
           process_parity <= !process_parity;
           dropped_count <= '0;
+          phase_lost <= 1'b0;
         end else if (take_short) begin
           dropped_count <= dropped_count + 2'd1;
+          phase_lost <= phase_lost | symbol_merged;
         end
       end
     end

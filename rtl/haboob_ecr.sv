@@ -95,6 +95,7 @@ module haboob_ecr #(
   logic        tx_active;
   logic        framed;
   logic        symbol_short;
+  logic        symbol_merged;
   logic [15:0] symbol_count;
 
   logic        apb_clock;
@@ -232,6 +233,7 @@ module haboob_ecr #(
     .symbol_guard   (symbol_guard),
     .symbol_stored  (symbol_stored),
     .symbol_short   (symbol_short),
+    .symbol_merged  (symbol_merged),
     .stored_buffer  (stored_buffer),
     .fill_buffer    (fill_buffer),
     .framed         (framed),
@@ -306,6 +308,7 @@ module haboob_ecr #(
     .symbol_guard      (symbol_guard),
     .symbol_stored     (symbol_stored),
     .symbol_short      (symbol_short),
+    .symbol_merged     (symbol_merged),
     .stored_buffer     (stored_buffer),
     .history_complete  (history_complete),
     .pilot_locked      (pilot_locked),

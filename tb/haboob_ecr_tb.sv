@@ -7,8 +7,8 @@ module haboob_ecr_tb;
   localparam int DELAY_CYCLES = 67200;
   localparam int USEFUL_SAMPLES = 2048;
   localparam int FRAMING_LIMIT_CYCLES = 80000;
-  localparam int MAX_LINES = 1 << 16;
-  localparam int MAX_TICKS = 1 << 16;
+  localparam int MAX_LINES = 1 << 17;
+  localparam int MAX_TICKS = 1 << 17;
   localparam int EDGE_RING = 1 << 17;
   localparam int MAX_TAPS = 64;
   localparam int MAX_SYMBOLS = 1024;
@@ -1077,7 +1077,8 @@ module haboob_ecr_tb;
   endtask
 
   // Symbols of the early-start checks, in traffic order. A dropped symbol is
-  // a short one, whose playout slot must stay empty.
+  // a short or merged one, or one muted while the pilot history fills, and
+  // its playout slot must stay empty.
   int          plan_line [$];
   int          plan_lines [$];
   logic [1:0]  plan_guard [$];
@@ -1102,6 +1103,20 @@ module haboob_ecr_tb;
   task automatic plan_short(input int index, input logic [1:0] guard, input logic [1:0] next_guard, input int early,
                             input string name);
     plan_symbol(index, guard, guard_samples(guard) + USEFUL_SAMPLES - early - guard_samples(next_guard), name);
+  endtask
+
+  task automatic plan_muted(input int index, input logic [1:0] guard, input string name);
+    plan_complete(index, guard, name);
+    plan_dropped[plan_dropped.size() - 1] = 1'b1;
+  endtask
+
+  // Appends a symbol whose start the framer must ignore, so that it has no
+  // playout of its own
+  task automatic put_ignored_symbol(input int index, input logic [1:0] guard, input int lines);
+    int line;
+    line = tail_line;
+    put_guarded_symbol(index, guard, lines);
+    stimulus[line][IGNORED_START_BIT] = 1'b1;
   endtask
 
   // STATUS reads of the short-symbol checks
@@ -1200,7 +1215,8 @@ module haboob_ecr_tb;
       fail($sformatf("%s: MER %0.1f dB against its input, under %0.1f dB", name, mer_db, SYMBOL_MER_FLOOR_DB));
   endtask
 
-  // A dropped symbol's slot runs from its own playout to the next one.
+  // A dropped symbol's slot runs from its own playout to the next one, which
+  // is the next planned symbol's, since an ignored start has none.
   task automatic check_dropped_symbol(input int first, input int next, input string name);
     int sent;
     int starts;
@@ -1223,14 +1239,16 @@ module haboob_ecr_tb;
   // was presented at tick first_tick, and the ticks ran without a break.
   task automatic check_planned_symbols(input int first_line, input int first_tick);
     int first;
+    int next;
     int last;
     last = first_tick + plan_line[plan_line.size() - 1] + plan_lines[plan_lines.size() - 1] - first_line;
     wait_tick(last + DELAY_TICKS + 1);
     wait_cycles(TICK_CYCLES);
     for (int k = 0; k < plan_line.size(); k++) begin
       first = first_tick + plan_line[k] - first_line;
+      next = k + 1 < plan_line.size() ? first_tick + plan_line[k + 1] - first_line : first + plan_lines[k];
       if (plan_dropped[k])
-        check_dropped_symbol(first, first + plan_lines[k], plan_name[k]);
+        check_dropped_symbol(first, next, plan_name[k]);
       else
         check_played_symbol(first, plan_guard[k], plan_name[k]);
     end
@@ -1841,8 +1859,12 @@ module haboob_ecr_tb;
   // 1/8, its 257th sample, and another with the first useful sample of P' at
   // guard 1/4, its 513th, and each P is stored short. Last, starts follow
   // each other 64 samples apart, each on the previous symbol's first useful
-  // sample, until one finds eight symbols waiting for playout. That one is
-  // ignored, so its symbol carries on and is played whole.
+  // sample, until one finds eight symbols waiting for playout. That start
+  // and the next one are ignored. The first of the two brings a symbol that
+  // is only a guard, and the second a whole symbol, and the symbol in
+  // progress takes their samples as its own. It is stored short and dropped,
+  // and the symbol after the ignored ones restarts the pilot history, so it
+  // and the next two are muted and the fourth is played.
   localparam int PRIMARY_SHORT_SAMPLES = 1608;
   localparam int GUARD_16_EARLY = 400;
   localparam int GUARD_8_EARLY = 700;
@@ -1860,6 +1882,8 @@ module haboob_ecr_tb;
   int start_on_useful [2];
   int queue_first;
   int queue_last;
+  int merged;
+  int after_merged;
 
   // Symbols whose playout has not started when a start arrives at line,
   // with the ticks running without a break from early_first_line. A start
@@ -1922,14 +1946,30 @@ module haboob_ecr_tb;
                   $sformatf("short symbol %0d of the run of starts", plan_line.size() - queue_first + 1));
     end
     queue_last = plan_line.size();
-    plan_complete(index, 2'd0, "symbol that the ignored start falls in");
-    ignored_line = plan_line[queue_last] + guard_samples(2'd0);
-    count_waiting(ignored_line, waiting);
-    if (waiting != PLAYOUT_QUEUE)
-      fail_now($sformatf("the start meant to be ignored finds %0d symbols waiting", waiting));
-    stimulus[ignored_line][26] = 1'b1;
-    stimulus[ignored_line][25:24] = 2'd0;
-    stimulus[ignored_line][IGNORED_START_BIT] = 1'b1;
+    if (queue_last == queue_first)
+      fail_now("the run of starts holds no short symbol");
+    merged = plan_line.size();
+    plan_symbol(index, 2'd0, guard_samples(2'd0), "symbol merged with the two ignored ones");
+    for (int k = 0; k < 2; k++) begin
+      index = following_symbol(index);
+      ignored_line = tail_line;
+      count_waiting(ignored_line, waiting);
+      if (waiting != PLAYOUT_QUEUE)
+        fail_now($sformatf("ignored start %0d finds %0d symbols waiting", k + 1, waiting));
+      put_ignored_symbol(index, 2'd0, guard_samples(2'd0) + (k == 0 ? 0 : USEFUL_SAMPLES));
+    end
+
+    after_merged = plan_line.size();
+    for (int k = 0; k < 4; k++) begin
+      index = following_symbol(index);
+      count_waiting(tail_line, waiting);
+      if (waiting >= PLAYOUT_QUEUE)
+        fail_now($sformatf("symbol %0d after the ignored starts finds %0d symbols waiting", k + 1, waiting));
+      if (k < 3)
+        plan_muted(index, 2'd0, $sformatf("symbol %0d after the ignored starts, muted", k + 1));
+      else
+        plan_complete(index, 2'd0, "symbol 4 after the ignored starts, played again");
+    end
 
     // The last planned symbol is followed by a whole one, so that its playout
     // ends at the next start and not in a cyclic extension.
@@ -1956,8 +1996,17 @@ module haboob_ecr_tb;
     check_short_store(next + guard_samples(plan_guard[planned + 1]), UNPLANNED_SYMBOLS + planned + 1, what);
   endtask
 
+  // Reads around the merged symbol, in samples from its first useful sample
+  // and from the store of the symbol after the ignored starts. The second is
+  // 14,400 cycles after that store, past the start of its weights pass, so
+  // its pilot pass is over.
+  localparam int MERGED_READ_SAMPLES = 2000;
+  localparam int HISTORY_READ_SAMPLES = 1200;
+
   task automatic run_early_starts(input int first_tick);
     int start;
+    int merged_useful;
+    int store_tick;
 
     check_short_after(first_tick, primary_short, "after short symbol 5 at guard 1/32");
     check_short_after(first_tick, guard_16_short, "after the short symbol at guard 1/16");
@@ -1982,12 +2031,26 @@ module haboob_ecr_tb;
     wait_tick(early_tick(first_tick, queue_first) - 100);
     read_short_symbol(1'b0, "before the run of starts");
     check_status_fields(UNPLANNED_SYMBOLS + queue_first - 1, 1'b1, "before the run of starts");
-    wait_tick(early_tick(first_tick, queue_last) + plan_lines[queue_last] + 2);
+    check_short_after(first_tick, queue_last - 1,
+                      $sformatf("after %0d starts 64 samples apart, the next ignored with %0d symbols waiting",
+                                queue_last - queue_first + 1, PLAYOUT_QUEUE));
+
+    // The merged symbol is counted and flagged at its store, once it has its
+    // 2,048 useful samples, and the ignored starts count for nothing.
+    merged_useful = early_tick(first_tick, merged) + guard_samples(plan_guard[merged]);
+    wait_tick(merged_useful + MERGED_READ_SAMPLES);
+    read_short_symbol(1'b0, "before the store of the merged symbol");
+    check_status_fields(UNPLANNED_SYMBOLS + merged, 1'b1, "before the store of the merged symbol");
+    check_short_store(merged_useful + USEFUL_SAMPLES - 1, UNPLANNED_SYMBOLS + merged + 1,
+                      "after the store of the merged symbol");
+
+    store_tick = early_tick(first_tick, after_merged) + plan_lines[after_merged];
+    wait_tick(store_tick + 1);
     wait_cycles(TICK_CYCLES);
-    read_short_symbol(1'b1, $sformatf("after %0d starts 64 samples apart", queue_last - queue_first + 1));
-    check_status_fields(UNPLANNED_SYMBOLS + queue_last + 1, 1'b1,
-                        $sformatf("after a run of %0d starts, the next ignored with %0d symbols waiting",
-                                  queue_last - queue_first + 1, PLAYOUT_QUEUE));
+    read_short_symbol(1'b0, "once the symbol after the ignored starts is stored");
+    check_status_fields(UNPLANNED_SYMBOLS + after_merged + 1, 1'b1, "once the symbol after the ignored starts is stored");
+    wait_tick(store_tick + HISTORY_READ_SAMPLES);
+    check_register(ADDR_STATUS, HISTORY_COMPLETE, 32'h0, "STATUS after the pilot pass of the symbol after the ignored starts");
 
     check_planned_symbols(early_first_line, first_tick);
     if (compared_count != compare_high - compare_low)

@@ -78,6 +78,14 @@ symbol's useful sample 0 and the new symbol's first guard sample, and the
 current symbol becomes short. A start is ignored while a guard is still being
 counted, and while ``playout_full`` is high.
 
+A start ignored for ``playout_full`` brings another symbol's samples, which
+the symbol in progress takes as its own from that sample on. That symbol is
+merged. If it is cut short it is reported short as usual, and if it reaches
+2,047 it is reported with ``symbol_short`` as well, never with
+``symbol_stored``. Either way ``symbol_merged`` pulses with ``symbol_short``,
+and the next symbol is written into its buffer. A start ignored in a guard
+brings no samples of its own, and the symbol carries on.
+
 Hold and reset
 ~~~~~~~~~~~~~~
 
@@ -111,7 +119,8 @@ residual_i          in    14    that residual, with ``residual_q``
 symbol_start        out   1     pulse, a symbol start was taken
 symbol_guard        out   2     guard of the last symbol taken
 symbol_stored       out   1     pulse, with the write of the last useful sample
-symbol_short        out   1     pulse, a short symbol stored, with the write that begins the next useful part
+symbol_short        out   1     pulse, a short or merged symbol stored, with the write that begins the next useful part or of useful sample 2,047
+symbol_merged       out   1     pulse with ``symbol_short``, the symbol took the samples of a start ignored for ``playout_full``
 stored_buffer       out   1     buffer of the symbol just stored, short or complete
 fill_buffer         out   1     buffer of the write on ``rx_*``
 framed              out   1     STATUS.RX_FRAMED
@@ -158,7 +167,10 @@ Passes
 
 ``symbol_stored`` hands the stored symbol to the timeline, which takes the
 oldest queue entry not yet stored. ``symbol_short`` only moves past that
-entry, so a short symbol starts no passes and its transmit flag stays 0. The
+entry, so a short symbol starts no passes and its transmit flag stays 0.
+After a merged symbol the starts ignored for it have not been counted, so
+the next ``symbol_stored`` raises ``history_clear`` for one cycle, and the
+pilot pass of that symbol searches the phase afresh. The
 starts follow in these cycles after ``symbol_stored`` in cycle *S*:
 
 ==================== ============ =========================================================
@@ -234,6 +246,7 @@ symbol_start        in    1     from the framer
 symbol_guard        in    2     from the framer, with ``symbol_start``
 symbol_stored       in    1     from the framer
 symbol_short        in    1     from the framer, a short symbol to drop
+symbol_merged       in    1     from the framer with ``symbol_short``, the next stored symbol clears the pilot history
 stored_buffer       in    1     from the framer, with ``symbol_stored``
 history_complete    in    1     from the estimator, read at ``weights_start``
 pilot_locked        in    1     not used
@@ -248,7 +261,7 @@ fft_start ...       out   1     pass starts, one cycle each
 abort               out   1     pulse, every pass returns to idle
 playout_full        out   1     all eight queue entries wait, to the framer
 pilot_step          out   2     to the estimator, 1 plus the short symbols dropped before this symbol, modulo 4
-history_clear       out   1     pulse, after reset and at each switch
+history_clear       out   1     pulse, after reset, at each switch and with the first symbol stored after a merged one
 process_rx_buffer   out   1     receive buffer of the forward transform, estimator and equalizer
 process_tx_buffer   out   1     transmit buffer of the equalizer and inverse transform
 playout_start       out   1     pulse to the remodulator

@@ -34,6 +34,7 @@ module chain_tb;
   logic [1:0]  symbol_guard;
   logic        symbol_stored;
   logic        symbol_short;
+  logic        symbol_merged;
   logic        stored_buffer;
   logic        fill_buffer;
   logic        framed;
@@ -64,6 +65,7 @@ module chain_tb;
     .symbol_guard   (symbol_guard),
     .symbol_stored  (symbol_stored),
     .symbol_short   (symbol_short),
+    .symbol_merged  (symbol_merged),
     .stored_buffer  (stored_buffer),
     .fill_buffer    (fill_buffer),
     .framed         (framed),
@@ -111,6 +113,7 @@ module chain_tb;
     .symbol_guard      (symbol_guard),
     .symbol_stored     (symbol_stored),
     .symbol_short      (symbol_short),
+    .symbol_merged     (symbol_merged),
     .stored_buffer     (stored_buffer),
     .history_complete  (history_complete),
     .pilot_locked      (1'b0),

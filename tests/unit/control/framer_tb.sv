@@ -1,8 +1,8 @@
 // Receive framer with a stand-in canceller (residual = sample, 4 cycles
 // later): every guard, symbols one sample short and long, a hold with a
 // start ignored under it and a start in the first cycle after it, a reset
-// in mid-symbol, short symbols, a hold that cuts a short symbol's store and
-// a start ignored while the playout queue is full. Each complete symbol's
+// in mid-symbol, short symbols, starts ignored while the playout queue is
+// full and a hold that cuts a short symbol's store. Each complete symbol's
 // buffer is compared with the samples that follow its guard.
 module framer_tb;
 
@@ -28,6 +28,7 @@ module framer_tb;
   logic [1:0]  symbol_guard;
   logic        symbol_stored;
   logic        symbol_short;
+  logic        symbol_merged;
   logic        stored_buffer;
   logic        fill_buffer;
   logic        framed;
@@ -60,6 +61,7 @@ module framer_tb;
     .symbol_guard   (symbol_guard),
     .symbol_stored  (symbol_stored),
     .symbol_short   (symbol_short),
+    .symbol_merged  (symbol_merged),
     .stored_buffer  (stored_buffer),
     .fill_buffer    (fill_buffer),
     .framed         (framed),
@@ -116,6 +118,7 @@ module framer_tb;
   int capture_cycle [int];
   int start_sample [int];
   int start_guard [int];
+  int full_starts [$];
   bit hold_in_cycle [int];
 
   always @(posedge clock) cycle <= cycle + 1;
@@ -138,6 +141,7 @@ module framer_tb;
         start_sample[cycle + 1] = sample_count;
         start_guard[cycle + 1] = guard;
       end
+      if (with_start && k == 0 && full) full_starts.push_back(sample_count);
       sample_count++;
       // Between samples the other rx inputs carry noise
       repeat (11) begin
@@ -158,6 +162,9 @@ module framer_tb;
   int errors = 0;
   int stored_count = 0;
   int short_count = 0;
+  int merged_count = 0;
+  bit reuse_expected = 1'b0;
+  bit reuse_buffer;
   int framed_starts [$];
   int framed_guards [$];
   bit framed_expected = 1'b0;
@@ -175,15 +182,28 @@ module framer_tb;
     return {14'($signed(value_q(n))), 14'($signed(value_i(n)))};
   endfunction
 
+  // A start ignored for a full queue merges the symbol being written when it
+  // comes from useful sample 0 to 2,046, before the next start. On sample
+  // 2,047 it leaves the symbol complete, as an accepted start would, and in
+  // a guard it is a stray pulse.
+  function automatic bit merged_into(int first, int bound);
+    foreach (full_starts[n]) begin
+      if (full_starts[n] >= first && full_starts[n] < bound) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       framed_expected <= 1'b0;
       buffer_expected <= 1'b0;
+      reuse_expected <= 1'b0;
       framed_starts.delete();
       framed_guards.delete();
     end else if (framer_hold) begin
       framed_expected <= 1'b0;
       buffer_expected <= 1'b0;
+      reuse_expected <= 1'b0;
       framed_starts.delete();
       framed_guards.delete();
     end else if (start_sample.exists(cycle)) begin
@@ -193,7 +213,9 @@ module framer_tb;
 
   always @(negedge clock) begin
     if (!reset_n) begin
-      if (sample_valid || rx_enable || symbol_start || symbol_stored || symbol_short || framed) fail("activity in reset");
+      if (sample_valid || rx_enable || symbol_start || symbol_stored || symbol_short || symbol_merged || framed) begin
+        fail("activity in reset");
+      end
     end else begin
       automatic bit start_due = start_sample.exists(cycle - 1) && !hold_in_cycle[cycle - 1];
       if (symbol_start !== start_due) fail($sformatf("symbol_start %b expected %b", symbol_start, start_due));
@@ -208,9 +230,12 @@ module framer_tb;
         fail("request outputs without a write");
       end
 
+      if (symbol_merged && !symbol_short) fail("symbol_merged without symbol_short");
+
       // A symbol is short when the next useful part begins before its
       // 2,048th useful sample. It is stored with the write of that part's
-      // first sample, and the next symbol goes to the same buffer.
+      // first sample, and the next symbol goes to the same buffer. A merged
+      // symbol is stored short when complete, or when cut as a short one.
       if (symbol_stored || symbol_short) begin
         if (framed_starts.size() == 0) begin
           fail("stored without a symbol");
@@ -218,20 +243,35 @@ module framer_tb;
           automatic int first = framed_starts.pop_front() + (64 << framed_guards.pop_front());
           automatic int last = first + 2047;
           automatic bit short_due = 1'b0;
+          automatic int merge_bound = first + 2047;
+          automatic bit merged_due;
           if (framed_starts.size() != 0 && framed_starts[0] + (64 << framed_guards[0]) < first + 2048) begin
             short_due = 1'b1;
             last = framed_starts[0] + (64 << framed_guards[0]);
           end
-          if (symbol_stored === short_due || symbol_short !== short_due) begin
+          if (framed_starts.size() != 0 && framed_starts[0] < merge_bound) merge_bound = framed_starts[0];
+          merged_due = merged_into(first, merge_bound);
+          if (symbol_stored === (short_due | merged_due) || symbol_short !== (short_due | merged_due)) begin
             fail($sformatf("symbol_stored %b symbol_short %b for a %0s symbol", symbol_stored, symbol_short,
-                           short_due ? "short" : "complete"));
+                           merged_due ? "merged" : short_due ? "short" : "complete"));
+          end
+          if (symbol_merged !== merged_due) begin
+            fail($sformatf("symbol_merged %b for a %0s symbol", symbol_merged,
+                           merged_due ? "merged" : short_due ? "short" : "complete"));
           end
           if (cycle != capture_cycle[last] + LATENCY + 1) begin
             fail($sformatf("stored in cycle %0d, sample %0d captured in %0d", cycle, last, capture_cycle[last]));
           end
           if (stored_buffer !== buffer_expected) fail("buffer order");
-          if (short_due) begin
+          if (reuse_expected && stored_buffer !== reuse_buffer) begin
+            fail($sformatf("symbol after a merged one stored in buffer %b, the merged one's is %b", stored_buffer,
+                           reuse_buffer));
+          end
+          reuse_expected = merged_due;
+          reuse_buffer = stored_buffer;
+          if (short_due || merged_due) begin
             short_count++;
+            if (merged_due) merged_count++;
           end else begin
             buffer_expected = !buffer_expected;
             check_at = cycle + 3;
@@ -311,9 +351,29 @@ module framer_tb;
     send(64 << 0, 1'b1, 0);
     send_symbol(2);
 
-    // A start with the queue full, in mid-symbol, is ignored.
+    // A start with the queue full, in mid-symbol, is ignored, and the symbol
+    // takes its samples and is stored short as merged.
     send((64 << 1) + 700, 1'b1, 1);
     send(2048 - 700, 1'b1, 0, 1'b1);
+    send_symbol(0);
+
+    // Then one on the first useful sample of a symbol that cuts a short
+    // one, with the ignored symbol sent whole
+    send((64 << 0) + 500, 1'b1, 0);
+    send(64 << 0, 1'b1, 0);
+    send((64 << 0) + 2048, 1'b1, 0, 1'b1);
+    send_symbol(1);
+
+    // A merged symbol cut short by the next start
+    send((64 << 0) + 300, 1'b1, 0);
+    send(700, 1'b1, 0, 1'b1);
+    send_symbol(2);
+
+    // A start with the queue full in a guard is a stray pulse, also while
+    // the symbol before, 10 samples short, is finished from that guard.
+    send_symbol(0, -10);
+    send(5, 1'b1, 2);
+    send((64 << 2) - 5 + 2048, 1'b1, 0, 1'b1);
     send_symbol(0);
 
     // A hold that rises after the sample that begins the next useful part,
@@ -340,9 +400,10 @@ module framer_tb;
 `endif
     repeat (20) @(negedge clock);
 
-    if (stored_count != 16) fail($sformatf("%0d complete symbols stored, expected 16", stored_count));
-    if (short_count != 4) fail($sformatf("%0d short symbols stored, expected 4", short_count));
-    $display("%0d complete and %0d short symbols stored", stored_count, short_count);
+    if (stored_count != 20) fail($sformatf("%0d complete symbols stored, expected 20", stored_count));
+    if (short_count != 8) fail($sformatf("%0d short symbols stored, expected 8", short_count));
+    if (merged_count != 3) fail($sformatf("%0d of them merged, expected 3", merged_count));
+    $display("%0d complete and %0d short symbols stored, %0d of them merged", stored_count, short_count, merged_count);
     if (errors == 0) $display("PASS framer");
     else $display("FAIL framer, %0d errors", errors);
     $finish;

@@ -22,6 +22,7 @@ module reset_tb;
   logic [1:0]  symbol_guard;
   logic        symbol_stored;
   logic        symbol_short;
+  logic        symbol_merged;
   logic        stored_buffer;
   logic        fill_buffer;
   logic        framed;
@@ -52,6 +53,7 @@ module reset_tb;
     .symbol_guard   (symbol_guard),
     .symbol_stored  (symbol_stored),
     .symbol_short   (symbol_short),
+    .symbol_merged  (symbol_merged),
     .stored_buffer  (stored_buffer),
     .fill_buffer    (fill_buffer),
     .framed         (framed),
@@ -90,6 +92,7 @@ module reset_tb;
     .symbol_guard      (2'b00),
     .symbol_stored     (pulse),
     .symbol_short      (1'b0),
+    .symbol_merged     (1'b0),
     .stored_buffer     (1'b0),
     .history_complete  (1'b0),
     .pilot_locked      (1'b0),

@@ -1,8 +1,8 @@
 // Scheduler against a precomputed timetable: pass starts, playout at the
 // calibrated offset with guard, buffer and transmit decision, short symbols
-// dropped with their pilot phase steps, a full playout queue, and two clock
-// switches through a model of the switch that stops the clock while it
-// changes the selection.
+// dropped with their pilot phase steps, a full playout queue, merged symbols
+// and the history clear after them, and three clock switches through a
+// model of the switch that stops the clock while it changes the selection.
 module scheduler_tb;
 
   localparam int PLAYOUT_AFTER_START = 67194;
@@ -15,6 +15,7 @@ module scheduler_tb;
   logic [1:0] symbol_guard = '0;
   logic symbol_stored = 1'b0;
   logic symbol_short = 1'b0;
+  logic symbol_merged = 1'b0;
   logic stored_buffer = 1'b0;
   logic history_complete = 1'b0;
   logic plan_request = 1'b0;
@@ -53,6 +54,7 @@ module scheduler_tb;
     .symbol_guard      (symbol_guard),
     .symbol_stored     (symbol_stored),
     .symbol_short      (symbol_short),
+    .symbol_merged     (symbol_merged),
     .stored_buffer     (stored_buffer),
     .history_complete  (history_complete),
     .pilot_locked      (1'b0),
@@ -109,6 +111,9 @@ module scheduler_tb;
   int start_list [$];
   int full_from [$];
   int full_until [$];
+  bit merged_cycle [int];
+  bit clear_due [int];
+  bit clear_pending = 1'b0;
   int stored_total = 0;
   int planned_transmitted = 0;
   int release_cycle = 0;
@@ -120,9 +125,12 @@ module scheduler_tb;
   // symbol fills again. Transmit buffers alternate over the symbols that are
   // processed, and each processed symbol's pilot phase steps by one more for
   // every short symbol dropped since the previous one. With `transmit_all`
-  // every complete symbol is counted as transmitted.
+  // every complete symbol is counted as transmitted. Symbol `merged_index`
+  // is merged. It is stored when a complete one would be, but reported short
+  // with symbol_merged and dropped, and the next complete symbol clears the
+  // history one cycle after its store is taken.
   task automatic plan_symbols(int first, int count, int guards [$], int deltas [$], int cut_at = 1 << 30,
-                              bit transmit_all = 1'b0, int first_tx = 0);
+                              bit transmit_all = 1'b0, int first_tx = 0, int merged_index = -1);
     int s = first;
     int rx_buffer = 0;
     int processed = first_tx;
@@ -134,6 +142,7 @@ module scheduler_tb;
       int length = g + 2048 + deltas[k];
       int next_guard = k + 1 < count ? 64 << guards[k + 1] : 0;
       bit short_symbol = k + 1 < count && deltas[k] + next_guard < 0;
+      bit dropped_symbol = short_symbol || k == merged_index;
       int stored = short_symbol ? s + 12 * (length + next_guard) + 4 : s + 12 * (g + 2047) + 4;
       if (s < cut_at) begin
         start_guard[s] = guards[k];
@@ -141,11 +150,17 @@ module scheduler_tb;
       end
       if (stored < cut_at) begin
         stored_total++;
-        if (short_symbol) begin
+        if (dropped_symbol) begin
           short_parity[stored] = rx_buffer;
+          if (k == merged_index) begin
+            merged_cycle[stored] = 1'b1;
+            clear_pending = 1'b1;
+          end
           dropped++;
         end else begin
           stored_parity[stored] = rx_buffer;
+          if (clear_pending) clear_due[stored + 1] = 1'b1;
+          clear_pending = 1'b0;
           for (int p = 0; p < 5; p++) begin
             if (stored + 1 + OFFSETS[p] < cut_at) expected_start[p][stored + 1 + OFFSETS[p]] = k;
           end
@@ -156,15 +171,15 @@ module scheduler_tb;
           rx_buffer = 1 - rx_buffer;
         end
       end
-      if (!short_symbol) weights_list.push_back(stored + 1 + OFFSETS[2]);
+      if (!dropped_symbol) weights_list.push_back(stored + 1 + OFFSETS[2]);
       if (s + PLAYOUT_AFTER_START < cut_at && stored < cut_at) begin
         playout_due[s + PLAYOUT_AFTER_START] = s;
-        playout_dropped[s + PLAYOUT_AFTER_START] = short_symbol;
+        playout_dropped[s + PLAYOUT_AFTER_START] = dropped_symbol;
         playout_parity[s + PLAYOUT_AFTER_START] = processed % 2;
         playout_guard_due[s + PLAYOUT_AFTER_START] = guards[k];
-        if (transmit_all && !short_symbol) planned_transmitted++;
+        if (transmit_all && !dropped_symbol) planned_transmitted++;
       end
-      if (!short_symbol) begin
+      if (!dropped_symbol) begin
         processed++;
         dropped = 0;
       end
@@ -197,13 +212,16 @@ module scheduler_tb;
     symbol_guard = symbol_start ? 2'(start_guard[cycle]) : 2'(0);
     symbol_stored = stored_parity.exists(cycle);
     symbol_short = short_parity.exists(cycle);
+    symbol_merged = merged_cycle.exists(cycle);
     stored_buffer = symbol_stored ? 1'(stored_parity[cycle]) : symbol_short ? 1'(short_parity[cycle]) : 1'b0;
   end
 
-  // The estimator's history fills at the weights pass of `complete_from`
+  // The estimator's history fills at the weights pass of `complete_from`,
+  // and a history clear moves that to `refill_from`.
   int complete_from = 1 << 30;
+  int refill_from = 1 << 30;
   always @(posedge clock) begin
-    if (history_clear) complete_from <= 1 << 30;
+    if (history_clear) complete_from <= refill_from;
   end
   always @(negedge clock) history_complete = cycle >= complete_from;
 
@@ -265,7 +283,9 @@ module scheduler_tb;
       if (mute !== (cycle >= hold_from && cycle < hold_until)) fail($sformatf("mute %b", mute));
       if (switch_done !== (cycle == hold_until)) fail($sformatf("switch_done %b", switch_done));
       if (abort !== (cycle == hold_from)) fail($sformatf("abort %b", abort));
-      if (history_clear !== (cycle == hold_from || cycle == release_cycle + 1)) fail($sformatf("history_clear %b", history_clear));
+      if (history_clear !== (cycle == hold_from || cycle == release_cycle + 1 || clear_due.exists(cycle))) begin
+        fail($sformatf("history_clear %b", history_clear));
+      end
       if (plan_load !== (cycle == hold_from + 1)) fail($sformatf("plan_load %b", plan_load));
     end
   end
@@ -274,6 +294,7 @@ module scheduler_tb;
   // lets the old clock run three cycles, stops it and resumes on the new one.
   task automatic switch_plan(bit plan);
     @(negedge clock);
+    clear_pending = 1'b0;
     plan_request = 1'b1;
     plan_requested = plan;
     hold_from = cycle + 1;
@@ -340,9 +361,33 @@ module scheduler_tb;
     if (full_from.size() != 2) fail($sformatf("the timetable fills the playout queue %0d times", full_from.size()));
     wait (cycle == next_start + 70000);
 
+    // Two complete symbols, five short ones and a merged one that took the
+    // samples of two ignored starts, 128 more than its own. A switch during
+    // the next symbol flushes the scheduler before that symbol is stored, so
+    // no history clear follows the merged one.
+    guards = '{0, 0, 0, 0, 0, 0, 0, 0, 0};
+    deltas = '{0, 0, -2048, -2048, -2048, -2048, -2048, 128, 0};
+    cut = cycle + 11 + 12 * (2 * 2112 + 5 * 64 + 2240 + 1000);
+    complete_from = cycle;
+    plan_symbols(cycle + 11, 9, guards, deltas, cut, 1'b0, 0, 7);
+    wait (cycle == cut - 1);
+    switch_plan(1'b1);
+
+    // The same run after the switch, with five complete symbols after the
+    // merged one. The first of them clears the history, which is complete
+    // again at the weights pass of the fourth.
+    guards = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    deltas = '{0, 0, -2048, -2048, -2048, -2048, -2048, 128, 0, 0, 0, 0, 0};
+    plan_symbols(cycle + 20, 13, guards, deltas, 1 << 30, 1'b0, 0, 7);
+    complete_from = cycle;
+    refill_from = weights_list[5];
+    wait (cycle == next_start + 70000);
+    refill_from = 1 << 30;
+
     if (symbol_count != 16'(stored_total)) fail($sformatf("symbol_count %0d expected %0d", symbol_count, stored_total));
     $display("%0d playouts, %0d transmitted, %0d stored", playouts, transmitted, symbol_count);
-    if (playouts != 30 || transmitted != 8 + planned_transmitted) fail("playout totals");
+    if (playouts != 45 || transmitted != 14 + planned_transmitted) fail("playout totals");
+    if (clear_due.size() != 1) fail($sformatf("%0d history clears after a merged symbol planned, expected 1", clear_due.size()));
     if (errors == 0) $display("PASS scheduler");
     else $display("FAIL scheduler, %0d errors", errors);
     $finish;

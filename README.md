@@ -113,7 +113,7 @@ missing (make, gawk and NumPy among them) and runs `make ci`.
 | `make views`, `make views-update` | the hand-off views in `build/views` (GDS, LEF, Liberty, netlist, SPEF, SDC), and the copy of the built LEF and Liberty over those in `views/` |
 | `make signoff` | builds the layout and its views, runs our own scripts and the netlist switch test on it, and the complete sign-off run with `--record` |
 | `make switch-test`, `make switch-sweep` | the netlist switch test at the slow and fast corners, and at eight `osc_b` offsets (the sweep is not part of `make signoff`) |
-| `make short-symbol-mutants` | the eleven SHORT_SYMBOL mutants through the bench |
+| `make short-symbol-mutants` | the thirteen SHORT_SYMBOL and merged-symbol mutants through the bench |
 | `make unit`, `make proofs`, `make shift-gates` | the unit benches under `tests/unit/`, the proof that mutant 28 is equivalent, and the bench's scan run with every clock gate checked open |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
