@@ -482,6 +482,131 @@ foreach input $detached {
 }
 global_connect
 
+# Rise and fall at the heads of local trees
+# A clock gate driving a tree's first buf_16 rises about 40 ps slower than
+# it falls at the slow corner, a free tap's buf_4 about 35 ps, and the
+# buffers below add up to 20 ps more. That took some registers past the
+# plan's 40 ps budget for the difference of rise and fall delay. Where a
+# local tree's worst register exceeds gate_pair_threshold, its first buffer
+# becomes an inverter pair whose small first stage, loaded by the large
+# second one, delays the falling edge at the output instead. A pair is
+# about 30 ps slower than the buffer, which the skew balancing below takes
+# up. A tree whose earliest register would then pass the budget the other
+# way is left alone.
+proc edge_arrival {pin edge} {
+    set found ""
+    set edge_time [[sta::find_clock core] time $edge]
+    foreach vertex [$pin vertices] {
+        set paths [$vertex path_iterator $edge max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ core ([v^]) \(clock prop} [$path tag] -> mark]} {
+                continue
+            }
+            if {($mark eq "^") != ($edge eq "rise")} {
+                continue
+            }
+            set time [expr {[$path arrival] - $edge_time}]
+            if {$found eq "" || $time > $found} {
+                set found $time
+            }
+        }
+        $paths finish
+    }
+    return $found
+}
+# Least and greatest rise minus fall over the registers below a net
+proc rise_fall_range {net} {
+    set range {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set output [clock_node_output [$iterm getInst]]
+        if {$output ne ""} {
+            set below [rise_fall_range $output]
+        } else {
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set rise [edge_arrival $pin rise]
+            set fall [edge_arrival $pin fall]
+            if {$rise eq "" || $fall eq ""} {
+                continue
+            }
+            set difference [sta::time_sta_ui [expr {$rise - $fall}]]
+            set below [list $difference $difference]
+        }
+        if {![llength $below]} {
+            continue
+        }
+        if {![llength $range]} {
+            set range $below
+        } else {
+            set range [list [expr {min([lindex $range 0], [lindex $below 0])}] [expr {max([lindex $range 1], [lindex $below 1])}]]
+        }
+    }
+    return $range
+}
+proc report_rise_fall {label} {
+    global root_net
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    lassign [rise_fall_range $root_net] least greatest
+    puts [format "%s: register rise minus fall %.1f to %.1f ps" $label [expr {1000 * $least}] [expr {1000 * $greatest}]]
+}
+report_rise_fall "before inverter pairs"
+set heads {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+        lappend heads [[$inst findITerm GCLK] getNet]
+    } elseif {[string match clktap_free_* [$inst getName]]} {
+        lappend heads [[$inst findITerm X] getNet]
+    }
+}
+set pair_count 0
+foreach head $heads {
+    set loads {}
+    foreach iterm [$head getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set first [[lindex $loads 0] getInst]
+    if {![string match clkbuf* [$first getName]] || ![string match sg13g2_buf_* [[$first getMaster] getName]]} {
+        continue
+    }
+    set output [[$first findITerm X] getNet]
+    lassign [rise_fall_range $output] least greatest
+    if {$greatest eq "" || $greatest <= $gate_pair_threshold || $least - $gate_pair_gain < -$gate_pair_threshold} {
+        continue
+    }
+    lassign [$first getLocation] x y
+    set name [$first getName]
+    odb::dbInst_destroy $first
+    set middle [odb::dbNet_create $block ${name}_pair]
+    $middle setSigType CLOCK
+    set stage_1 [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $gate_pair 0]] ${name}_pair_1]
+    set stage_2 [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $gate_pair 1]] ${name}_pair_2]
+    [$stage_1 findITerm A] connect $head
+    [$stage_1 findITerm Y] connect $middle
+    [$stage_2 findITerm A] connect $middle
+    [$stage_2 findITerm Y] connect $output
+    foreach stage [list $stage_1 $stage_2] {
+        $stage setLocation $x $y
+        $stage setPlacementStatus PLACED
+    }
+    puts [format "%s: registers %.1f to %.1f ps, first buffer made a pair" [$head getName] [expr {1000 * $least}] [expr {1000 * $greatest}]]
+    incr pair_count
+}
+puts "$pair_count local trees given an inverter pair"
+detailed_placement
+global_connect
+report_rise_fall "after inverter pairs"
+
 # Skew balancing
 # The tree builder leaves the gated branches up to 0.9 ns later than the free
 # ones. Walking the tree from the root, each branch whose latest sink is
@@ -642,6 +767,7 @@ while {[llength $nets]} {
     }
 }
 report_sink_times "after balancing" [sink_times]
+report_rise_fall "after balancing"
 
 # In scan shift the register file runs on scan_clk through its own test
 # multiplexer and tree, which is 1.2 ns shorter than the core's, and both

@@ -106,6 +106,10 @@ set trunk_levels 4
 # makes up for the falling edges that the tree's large buffers delay.
 set free_tap_buffer sg13g2_buf_4
 set gate_clone_span 500
+# Head of a local tree whose registers' rise runs late, in ns
+set gate_pair_threshold 0.030
+set gate_pair_gain 0.038
+set gate_pair {sg13g2_inv_2 sg13g2_inv_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 400
