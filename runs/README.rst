@@ -42,6 +42,7 @@ Run Taps     Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area 
 27  12       sign-off [#]_    +0.327    0.000     +0.045    0        0     2,409,160 (72%)   :doc:`compact`
 28  12       sign-off [#]_    +0.327    0.000     +0.045    0        0     2,409,160 (72%)   :doc:`compact`
 29  12       sign-off [#]_    +0.284    0.000     +0.043    0        0     2,557,119 (76%)   :doc:`short_symbols`
+30  12       sign-off [#]_    +0.311    0.000     +0.018    0        0     2,551,870 (76%)   :doc:`merged_symbols`
 === ======== ================ ========= ========= ========= ======== ===== ================= ========================
 
 .. [#] Stopped after the timing report on two unconstrained endpoints, the
@@ -110,12 +111,17 @@ Run Taps     Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area 
 .. [#] Release 1.4: run 28's strip, flow and settings on the RTL with short
    symbols dropped whole and register accesses kept whole under a reset of
    one domain, built by ``make final`` and signed off in ``make signoff``.
+.. [#] Release 1.5: run 29's strip and settings on the RTL with merged
+   symbols dropped, and the clock tree stage's inverter pairs at the heads
+   of local trees, built by ``make final`` and signed off in ``make
+   signoff``.
 
-``signoff.csv`` holds run 29's main figures, written by ``signoff run
+``signoff.csv`` holds run 30's main figures, written by ``signoff run
 signoff/haboob_ecr.toml --record``. Runs 12 to 14 ran the clock tree stage and later ones from run 11's scan
 database, with timing on placement parasitics, except for runs 12 and 13,
-whose figures are from global route. Run 29 is the current layout, release 1.4. Runs 23, 24 and 28 are the
-layouts of releases 1.1 to 1.3, which build at commit b81b5be.
+whose figures are from global route. Run 30 is the current layout, release 1.5. Run 29, release 1.4, builds at
+commit faa2d9d, and runs 23, 24 and 28, the layouts of releases 1.1 to
+1.3, at commit b81b5be.
 Run 7 was the first routed. Run 5's core, 4,116.0 x
 1,024.38 um, is now the frozen outline. Run 5's long paths, all RTL paths
 of one cycle, were:
