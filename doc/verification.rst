@@ -776,6 +776,10 @@ short or started early:
   it and 1 after its store, with SYMBOL_COUNT one higher. The complete symbol
   after the ignored ones must read HISTORY_COMPLETE 0 after its pilot pass,
   it and the next two must be muted, and the fourth must be played.
+* five short symbols 64 samples apart after the last two of those, so that
+  seven wait at the start of a complete symbol X and eight while it is
+  written. No start comes until the first of them is played, so X must read
+  SHORT_SYMBOL 0 after its store and must be played.
 
 Symbols 3 and 4 are compared bit for bit with the case's expected output.
 They are received before anything is sent, so ADAPT and the coupling cannot
@@ -785,7 +789,7 @@ of its useful part and reach 25 dB of MER against its input. Clean symbols
 reach 33.7 to 36.5 dB, and corrupted ones 10.2 dB or less. The slot of every
 dropped symbol must have no ``tx_valid`` and no ``tx_sym_start``, and STATUS
 is read after every short store for SHORT_SYMBOL and SYMBOL_COUNT. The run
-takes 4.6 s instead of 0.7 s.
+takes about 3.3 s instead of 0.7 s.
 
 On the RTL before the short-symbol change, this phase failed with lines
 such as ``symbol 3 after both resets: 64 of 64 guard samples differ from
@@ -837,9 +841,9 @@ request raised while the register file still sees the core in reset.
 SHORT_SYMBOL mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant draw takes no mutant from the few lines of the
+Sign-off's mutant draw takes few or no mutants from the few lines of the
 SHORT_SYMBOL logic and the merged symbol, so ``make short-symbol-mutants``
-(``tests/short_symbol/run``) builds thirteen of our own into copies of the RTL
+(``tests/short_symbol/run``) builds fourteen of our own into copies of the RTL
 and runs the seven runs that read STATUS on each. A framer mutant that
 survives them also runs the framer's unit bench.
 
@@ -860,6 +864,8 @@ Mutant   Change                                                       Caught by
 12       a start ignored on useful sample 0 does not merge the symbol the framer's unit bench
 13       the pilot history cleared at the next short store instead    ``both_resets``
          of the next complete one
+14       every symbol written while eight wait is merged, which       ``both_resets``
+         sign-off's draw of run 30 left alive
 ======== ============================================================ ==============================
 
 Mutant 3 differs from the RTL only when ``framer_hold`` rises in the four

@@ -1864,7 +1864,11 @@ module haboob_ecr_tb;
   // is only a guard, and the second a whole symbol, and the symbol in
   // progress takes their samples as its own. It is stored short and dropped,
   // and the symbol after the ignored ones restarts the pilot history, so it
-  // and the next two are muted and the fourth is played.
+  // and the next two are muted and the fourth is played. Five short symbols
+  // in a run of starts after the last two of these leave seven waiting at
+  // the start of a complete symbol X, which fills the queue while it is
+  // written. No start comes until the queue has room again, so X is stored
+  // complete and played.
   localparam int PRIMARY_SHORT_SAMPLES = 1608;
   localparam int GUARD_16_EARLY = 400;
   localparam int GUARD_8_EARLY = 700;
@@ -1884,6 +1888,7 @@ module haboob_ecr_tb;
   int queue_last;
   int merged;
   int after_merged;
+  int full_written;
 
   // Symbols whose playout has not started when a start arrives at line,
   // with the ticks running without a break from early_first_line. A start
@@ -1971,6 +1976,28 @@ module haboob_ecr_tb;
         plan_complete(index, 2'd0, "symbol 4 after the ignored starts, played again");
     end
 
+    // Symbols 3 and 4 after the ignored starts are the two complete symbols
+    // ahead of the short ones before X.
+    for (int k = 0; k < 5; k++) begin
+      index = following_symbol(index);
+      count_waiting(tail_line, waiting);
+      if (waiting >= PLAYOUT_QUEUE)
+        fail_now($sformatf("short symbol %0d before X finds %0d symbols waiting", k + 1, waiting));
+      plan_symbol(index, 2'd0, guard_samples(2'd0), $sformatf("short symbol %0d before X", k + 1));
+    end
+    index = following_symbol(index);
+    full_written = plan_line.size();
+    count_waiting(tail_line, waiting);
+    if (waiting != PLAYOUT_QUEUE - 1)
+      fail_now($sformatf("symbol X finds %0d symbols waiting, expected %0d", waiting, PLAYOUT_QUEUE - 1));
+    plan_complete(index, 2'd0, "symbol X, written while eight symbols wait");
+    count_waiting(plan_line[full_written] + guard_samples(2'd0), waiting);
+    if (waiting != PLAYOUT_QUEUE)
+      fail_now($sformatf("%0d symbols wait at the first useful sample of X, expected %0d", waiting, PLAYOUT_QUEUE));
+    count_waiting(tail_line, waiting);
+    if (waiting >= PLAYOUT_QUEUE)
+      fail_now($sformatf("the symbol after X finds %0d symbols waiting", waiting));
+
     // The last planned symbol is followed by a whole one, so that its playout
     // ends at the next start and not in a cyclic extension.
     put_guarded_symbol(following_symbol(index), 2'd0, guard_samples(2'd0) + USEFUL_SAMPLES);
@@ -2051,6 +2078,11 @@ module haboob_ecr_tb;
     check_status_fields(UNPLANNED_SYMBOLS + after_merged + 1, 1'b1, "once the symbol after the ignored starts is stored");
     wait_tick(store_tick + HISTORY_READ_SAMPLES);
     check_register(ADDR_STATUS, HISTORY_COMPLETE, 32'h0, "STATUS after the pilot pass of the symbol after the ignored starts");
+
+    check_short_after(first_tick, full_written - 1, "after the fifth short symbol before X");
+    wait_tick(early_tick(first_tick, full_written) + plan_lines[full_written] + guard_samples(2'd0) + 4);
+    read_short_symbol(1'b0, "once symbol X is stored");
+    check_status_fields(UNPLANNED_SYMBOLS + full_written + 1, 1'b1, "once symbol X is stored");
 
     check_planned_symbols(early_first_line, first_tick);
     if (compared_count != compare_high - compare_low)
