@@ -7,7 +7,7 @@ south. This note gives the chip team what it needs to place, power, clock,
 time and test the block. The ports and registers are described in the
 interface description, and the design in the specification.
 
-The delivered layout is run 29, release 1.4, in the compact strip of
+The delivered layout is run 30, release 1.5, in the compact strip of
 section Outline and pins, with its LEF and timing models in ``views``.
 Sections that give run 23's figures describe release 1.1's longer strip,
 whose clock structure, grid, pin order and interfaces the compact strip
@@ -367,17 +367,17 @@ ns (7.5 ``osc_a`` periods) when both resets meet a switch's clock stop
 =============================================== ================================================ ======
 Netlist switch test                             Result                                           Run
 =============================================== ================================================ ======
-Shortest phase on the core clock and its ports  4.527 ns at the root, 4.547 ns at ``rx_clk``     23
-                                                and 4.524 ns at ``tx_clk`` at the slow corner,
-                                                4.548, 4.553 and 4.547 ns at the fast corner,
-                                                each a low phase, limit 4.5 ns
-Framing regained after each switch              within 25,374 cycles at both corners,            23
+Shortest phase on the core clock and its ports  4.530 ns at the root, 4.551 ns at ``rx_clk``     30
+                                                and 4.554 ns at ``tx_clk`` at the slow corner,
+                                                each a low phase, and 4.547, 4.550 and 4.556
+                                                ns at the fast corner, limit 4.5 ns
+Framing regained after each switch              within 25,374 cycles at both corners,            30
                                                 limit 80,000
-Switch in the first cycles after a core reset   passes                                           23
+Switch in the first cycles after a core reset   passes                                           30
 alone
-Switch requested as a symbol start arrives      passes                                           23
-Switch in the first cycles after an APB reset   passes, the write completes with two wait        23
-alone                                           states and ``apb_pslverr`` low
+Switch requested as a symbol start arrives      passes                                           30
+Switch in the first cycles after an APB reset   passes, the write completes with ``apb_pslverr`` 30
+alone                                           low
 =============================================== ================================================ ======
 
 Oscillator duty cycle
@@ -389,32 +389,28 @@ forwarded clocks shortened by the same time, so the margin of an
 oscillator's shortest phase above the specification's 4.5 ns limit is all
 that its duty cycle error may take. The allowed range is 50% plus or minus
 that margin over the period. For ``osc_a_clk`` it is
-(4.524 - 4.5) / 9.114583 = 0.263%.
+(4.530 - 4.5) / 9.114583 = 0.329%.
 
 ============= =========== ============================ ====================== ======
 Oscillator    Period (ns) Shortest phase in the test   Duty cycle at the pad  Run
 ============= =========== ============================ ====================== ======
-``osc_a_clk`` 9.114583    4.524 ns, low, ``tx_clk``    49.74% to 50.26%       23
-``osc_b_clk`` 10.416667   5.171 ns, low, ``tx_clk``    43.56% to 56.44%       23
+``osc_a_clk`` 9.114583    4.530 ns, low, root          49.67% to 50.33%       30
+``osc_b_clk`` 10.416667   5.178 ns, low, root          43.49% to 56.51%       30
 ============= =========== ============================ ====================== ======
 
-Both phases are the slow corner's. They were the same at all eight osc_b
-offsets of ``make switch-sweep``, 0 to 1.141 ns, because they come from the
-clock tree's rise and fall difference and not from the switch. At the fast
-corner they are 4.547 and 5.194 ns, also low phases at ``tx_clk``, which
-allow 49.48% to 50.52% and 43.34% to 56.66%. ``make switch-sweep`` prints
-the same figures from its own runs.
-
-In run 22 the shortest phases were at the root. In run 23 the ``tx_clk``
-port's tap buffer hangs on free tap 15's branch instead of tap 11's, and
-the way there passes four pairs of pad inverters where run 22's passed one.
-Each pair slows the falling edge by 2 to 5 ps more than the rising one at
-the slow corner, so the low phase at ``tx_clk`` is now the shortest.
+Both phases are the slow corner's, and both are low phases at the root,
+whose falling edge leaves the switch's combiner late (clock tree chapter,
+Rise and fall). They come from the clock tree's rise and fall difference
+and not from the switch, and in runs 23 and 29 they were the same at all
+eight ``osc_b`` offsets of ``make switch-sweep``. At the fast corner they
+are 4.547 and 5.198 ns, also low phases at the root, which allow 49.48% to
+50.52% and 43.30% to 56.70%. ``make switch-sweep`` prints the same figures
+from its own runs.
 
 The range for ``osc_a_clk`` is much narrower than the 45% to 55% that board
 oscillators commonly specify. The 4.5 ns limit lies only 57 ps below the
 half period at 109.714 MHz, and the tree's rise and fall difference takes
-33 ps of that. The oscillator chosen for ``osc_a_clk``, with its board
+27 ps of that. The oscillator chosen for ``osc_a_clk``, with its board
 path to the pad, must keep its duty cycle within this range.
 
 Spare cells
@@ -520,12 +516,12 @@ as sign-off's own extraction does.
 Open items at hand-off
 ----------------------
 
-This item matters to the chip. The block has no miss in run 23.
+This item matters to the chip. The block has no miss in run 30.
 
 =============================================== ================================================ ======
 Item                                            Figure                                           Run
 =============================================== ================================================ ======
-Duty cycle of ``osc_a_clk`` at its pad          49.74% to 50.26%, from the switch test           23
+Duty cycle of ``osc_a_clk`` at its pad          49.67% to 50.33%, from the switch test           30
 =============================================== ================================================ ======
 
 Outline and pins

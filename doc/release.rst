@@ -6,6 +6,8 @@ Each release is named by the commit that holds it.
 ============ ============ ==================================================
 Release      Commit       Layout
 ============ ============ ==================================================
+1.5          4b67924      run 30, release 1.4 with merged symbols dropped
+                          and the clock's rise and fall within 40 ps
 1.4          285627a      run 29, release 1.3's strip with short symbols
                           dropped whole and register accesses kept whole
                           under a reset of one domain
@@ -33,6 +35,73 @@ the netlist switch test run on the final netlist, the switch test at one
 start offset in ``make signoff`` and at eight in ``make switch-sweep``.
 The RTL was frozen at commit 8ca1666, and the four changes since are given
 with their reasons in the record RTL freeze.
+
+Release 1.5
+-----------
+
+Release 1.5 mends one more fault of the design and is laid out anew as run
+30, in release 1.4's strip with one change to the clock tree stage. It is
+built from ``rtl/`` and ``tb/`` by ``make final`` and ``make views`` and
+signed off by ``make signoff``. Release 1.4 (run 29) builds at commit
+faa2d9d, and releases 1.1 to 1.3 at commit b81b5be.
+
+Changes since 1.4
+~~~~~~~~~~~~~~~~~
+
+* A symbol that takes the samples of a start ignored for a full playout
+  queue is dropped like a short symbol, and the next complete symbol
+  searches the pilot phase again, so it and the next two are muted
+  (interface description, Receive port). In release 1.4 it went on air with
+  the carriers of the symbols that it took in.
+* The clock tree stage replaces the first buffer of a local tree whose
+  registers rise late by a pair of inverters, which brings the worst rise
+  and fall difference from 41.0 to 29.5 ps (clock tree chapter, Rise and
+  fall).
+* The interface and the integration notes bound the clock's low phase when
+  both resets meet a switch (68.4 ns) or act on ``osc_b`` (41.7 ns).
+
+============================== =====================================================
+Item                           Run 30
+============================== =====================================================
+setup, slow corner             func8 +0.311 ns, func7 +1.375 ns, shift +14.91 ns
+hold, every mode and corner    +0.018 ns at worst (fast corner)
+core clock insertion and skew  2.361 ns and 0.393 ns (func8, slow corner)
+rise minus fall at any sink    29.5 ps at worst (func8, slow corner)
+port skew, shift               0.956 ns, limit 1.2
+netlist switch test            five switches pass at the slow and fast corners,
+                               shortest phase 4.530 ns, framing within 25,374
+                               cycles
+static IR drop                 0.399% (4.78 mV), on 39.16 mW
+DRC and LVS                    clean, with the kit's extra DRC rules
+============================== =====================================================
+
+Its complete sign-off run gave ``SIGNOFF PASS haboob_ecr: 30 passed`` on
+commit 4b67924, whose figures ``runs/signoff.csv`` holds (record Merged
+symbols and the clock's rise and fall, run 30).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Two or more short symbols in a row can fill the playout queue. A start
+  that finds it full is ignored, and the symbol that takes its samples is
+  dropped, with the transmitter muted for the next three complete symbols.
+  With no symbol in progress the ignored symbol's samples are lost, and
+  nothing is stored or counted.
+* The reference model does not frame short or merged symbols, so the bench
+  checks the symbols after one by their timing, guard and MER, not bit for
+  bit.
+* A dropped symbol's quarter of the pilot positions keeps older estimates,
+  whose time extrapolation then assumes an age one period too small, which
+  a changing channel shows in the next three symbols.
+* SHORT_SYMBOL mutants 3 and 12 are caught only by the framer's unit bench,
+  and the register handshake's unit bench does not cover the core's read
+  word register opening its clock gate in reset, or a request raised while
+  the register file sees the core in reset.
+* ``osc_a_clk`` must keep its duty cycle within the window given in the
+  integration notes, section Oscillator duty cycle.
+* The limitations of release 1.1 below still hold where they concern the
+  flow and the models: the decap estimate, the fill, the IR feed, the
+  activity, the switch test's models, the MER figure and mutant 28.
 
 Release 1.4
 -----------

@@ -146,8 +146,13 @@ Sign-off's mutant draw left mutant 30 alive besides mutant 28, which
 ``make proofs`` shows equivalent. It is the new framer term held at 1, so
 that every symbol written while eight wait would be merged, whether or not
 a start was ignored. The bench had no complete symbol written while the
-queue was full with no start ignored, and a case for it was being added
-to ``both_resets`` when this record was written. The eight-offset switch
+queue was full with no start ignored. ``both_resets`` now has one, symbol
+X, and fails on that mutant with ``symbol X, written while eight symbols
+wait: no tx_sym_start at output tick 50964``. The run now ends at 5.86 ms
+of simulated time, close to the bench's 6 ms limit. ``make signoff`` was
+repeated on the commit with that bench, 4b67924, and gave ``SIGNOFF PASS
+haboob_ecr: 30 passed`` with the same figures, mutant 28 the only survivor
+of the draw, and every own script passing again. The eight-offset switch
 sweep was not run on run 30. The model does not frame short or merged
 symbols, so the bench checks the symbols after them by timing, guard and
 MER.

@@ -45,7 +45,9 @@ Every clock gate sits on a tap, at most six to a tap, beside one
 ``sg13g2_buf_4`` that carries the tap's free registers. The tree builder
 builds the local trees below the free buffers and below each gate, with at
 most eight sinks to a driver (the kit's fanout limit), clusters of 60 um
-and ``sg13g2_buf_8`` and ``sg13g2_buf_16``. A gate whose registers spread
+and ``sg13g2_buf_8`` and ``sg13g2_buf_16``. Where a local tree's registers rise
+too late against their fall, its first buffer becomes a pair of inverters
+(see Rise and fall). A gate whose registers spread
 over more than 500 um of the strip is cloned, each copy taking the
 registers of one stretch with the same enable and test enable. Five gates
 needed that (the FFT and IFFT datapaths, the equalizer, the weight and pilot
@@ -110,6 +112,25 @@ registers. Its sinks spread from -31.2 to +35.2 ps in func8 and -33.2 to
 +33.2 ps in func7 at the slow corner, with the root unchanged. The most
 negative is now ``tx_clk``, whose tap buffer hangs on a branch with four
 pad pairs (record Spare cells and decap, run 23).
+
+The head of a local tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clock gate's rising output into the first ``sg13g2_buf_16`` of its tree
+is about 40 ps slower than its falling one at the slow corner, a free tap's
+``sg13g2_buf_4`` adds about 35 ps, and each buffer below adds up to 6 ps
+more on a deep tree. Smaller buffers in the tree only add to it. So before
+balancing, the flow replaces the first buffer below a clock gate or a free
+tap buffer by an ``sg13g2_inv_2`` driving an ``sg13g2_inv_16`` wherever
+that tree's latest register shows more than 30 ps on placement parasitics.
+The small inverter's slow rise on the large one's input turns into a slow
+fall at the pair's output, which takes about 38 ps off every register below
+for about 30 ps more delay. A tree whose earliest register would then fall
+under -30 ps is left alone. In run 30, 35 trees took a pair, the registers
+went from 3.8 to 45.0 ps before to -4.2 to 32.1 ps after, and the routed
+layout reads -18.3 to +29.5 ps in func8 and -20.4 to +27.4 ps in func7 at
+the slow corner (record Merged symbols and the clock's rise and fall, run
+30).
 
 Timing repair after the tree
 ----------------------------

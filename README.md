@@ -11,44 +11,42 @@ hard macro in IHP SG13G2 with six 1024x64 single-port SRAMs, clocked at
 109.714 MHz (8 MHz channels) or 96 MHz (7 MHz channels) from two board
 oscillators through a glitch-free switch, with full scan.
 
-**SIGNOFF PASS on release 1.4 (run 29)** in func8, func7 and shift, from
-`make signoff` on commit c81c05a, whose figures commit 285627a records. Run
-29 is release 1.3's strip laid out anew from the RTL with short symbols
-dropped whole, a start on the first useful sample taken and register
-accesses kept whole under a reset of one domain. One target of our own is
-missed: the clock's rise and fall difference is 41.0 ps at one sink in
-func8 at the slow corner, against the plan's 40 ps, so `make signoff` ends
-in a failure of the clock report, and the item stands in `signoff/pending`.
-The release notes name each release by its commit and give its runs.
+**SIGNOFF PASS on release 1.5 (run 30)** in func8, func7 and shift, from
+`make signoff` on commit 4b67924, whose figures `runs/signoff.csv` holds,
+and every own script of `make signoff` passes on it. Run 30 is release 1.4's
+strip laid out anew from the RTL with a symbol that takes the samples of an
+ignored start dropped, and with the clock tree stage's inverter pairs that
+bring the rise and fall difference to 29.5 ps at worst. The release notes
+name each release by its commit and give its runs.
 
-![Routed layout, run 29](runs/layout.png)
+![Routed layout, run 30](runs/layout.png)
 
-Routed layout of run 29 (3,307.68 x 1,047.06 um die): three SRAM columns,
+Routed layout of run 30 (3,307.68 x 1,047.06 um die): three SRAM columns,
 north in R0 and south mirrored, with their pin edges facing the central
 channel where the logic and the clock trunk sit.
 
 ## Targets and results
 
-| Target | Specification | Release 1.4, run 29 |
+| Target | Specification | Release 1.5, run 30 |
 |---|---|---|
-| Cells | about 42,000, first estimated at 31,000 | 42,551 after synthesis, 900 spare cells with every spare flop on a chain |
+| Cells | about 42,000, first estimated at 31,000 | 42,373 after synthesis, 900 spare cells with every spare flop on a chain |
 | Canceller span | 12 to 48 taps | 12 taps, 1.3 us |
 | Throughput | at most 12 cycles per sample | 12.0 (bench `workload`) |
-| Input-to-output delay | at most 4 symbol periods, constant | 67,200 cycles in every guard, 2.652 symbol periods at guard 1/32 (bench `workload`, `guards`, `drift`), also around dropped short symbols (`both_resets`) |
+| Input-to-output delay | at most 4 symbol periods, constant | 67,200 cycles in every guard, 2.652 symbol periods at guard 1/32 (bench `workload`, `guards`, `drift`), also around dropped short and merged symbols (`both_resets`) |
 | Equalized MER, one -6 dB echo up to 56 us | 30 dB (plan) | at least 34.5 dB with CANCELLER's ADAPT 0 (model estimate, `model/mer_study.py`). At CANCELLER's reset value tap noise limits it to about 27 dB at 12 taps and about 6 dB less at 48 |
-| Utilization | 52% at the start | 66.6% at floorplan on the compact strip's 3,288 x 1,024 um core, 71.8% placed, 75.9% at sign-off with the SRAMs, tree and spares |
-| Setup, slow corner | no negative slack in func8, func7, shift | func8 +0.284 ns, func7 +0.947 ns, shift +12.52 ns |
-| Hold, slow, typical and fast corners | no negative slack in every mode | +0.043 ns at worst, fast corner |
-| Core clock insertion, slow corner with OCV | at most 2.7 ns | 2.351 ns in func8, 2.298 ns in func7 |
-| Core clock skew, slow corner | at most 0.6 ns | 0.405 ns, and shift port skew 0.914 ns against 1.2 |
-| Rise and fall difference, func8 and func7 | at most 40 ps at every corner (plan) | slow 41.0 ps in func8 (missed by 1.0 ps) and 38.5 ps in func7, typical 33.1 and 34.5 ps, fast 17.6 and 19.7 ps |
-| Netlist switch test | no core pulse under 4.5 ns, framing within 80,000 cycles | five switches pass at the slow and fast corners, and at eight `osc_b` offsets at the slow corner, shortest phase 4.531 ns, framing within 25,374 cycles |
+| Utilization | 52% at the start | 66.6% at floorplan on the compact strip's 3,288 x 1,024 um core, 71.8% placed, 75.8% at sign-off with the SRAMs, tree and spares |
+| Setup, slow corner | no negative slack in func8, func7, shift | func8 +0.311 ns, func7 +1.375 ns, shift +14.91 ns |
+| Hold, slow, typical and fast corners | no negative slack in every mode | +0.018 ns at worst, fast corner |
+| Core clock insertion, slow corner with OCV | at most 2.7 ns | 2.361 ns in func8, 2.311 ns in func7 |
+| Core clock skew, slow corner | at most 0.6 ns | 0.393 ns, and shift port skew 0.956 ns against 1.2 |
+| Rise and fall difference, func8 and func7 | at most 40 ps at every corner (plan) | slow 29.5 ps in func8 and 27.4 ps in func7, typical 24.5 and 26.3 ps, fast 14.7 and 16.9 ps |
+| Netlist switch test | no core pulse under 4.5 ns, framing within 80,000 cycles | five switches pass at the slow and fast corners, shortest phase 4.530 ns, framing within 25,374 cycles |
 | Global route overflow | none | none |
 | Detailed route violations | none | 0, no antenna net |
 | DRC, kit deck with its extra rules | no violation | none, and LVS clean |
-| Static IR drop, typical corner | 3% per rail | 0.355% at worst (4.26 mV on VDD), on 40.14 mW |
+| Static IR drop, typical corner | 3% per rail | 0.399% at worst (4.78 mV on VDD), on 39.16 mW |
 | Grid layers | Metal1 rails, Metal5 and TopMetal1 | Metal1 rails, Metal5 straps over rails of their own net, TopMetal1 straps |
-| Decap | in the free sites | 45,728 cells, 1,408 pF (estimate) |
+| Decap | in the free sites | 46,109 cells, 1,422 pF (estimate) |
 
 The skew includes the SRAM clock pins' 0.2 ns lead. DRC holds the SRAMs as
 the kit's black boxes and leaves density to the chip. The IR drop rests on
@@ -73,17 +71,18 @@ rated frequencies, which are not among the bench's runs.
 
 Closed:
 - the specification and its review tables, the bit-exact reference model and its cases, the full RTL at 12 taps
-- the self-checking top-level bench (twelve runs, all passing, with short symbols, starts on the first useful sample and a full playout queue), sign-off's mutant draw (29 of 30 and 20 of 20 control mutants caught), and unit benches
+- the self-checking top-level bench (twelve runs, all passing, with short symbols, starts on the first useful sample, a full playout queue and merged symbols), sign-off's mutant draw (29 of 30 and 20 of 20 control mutants caught), and unit benches
 - the constraints of func8, func7 and shift, and the flow from synthesis to GDS, spare cells and decap included
 - the hand-off views, the scan shift simulation and the netlist switch test on the final netlist
-- release 1.4's RTL mends, their bench tests and design review rows, and run 29 signed off
+- release 1.5's RTL mend and its bench tests, the clock's rise and fall difference within the plan's 40 ps, and run 30 signed off
 
-Open in sign-off: the plan's rise and fall difference, 41.0 ps against 40 ps at one sink in func8 at the slow corner (`signoff/pending`, row `clock_rise_fall`).
+Open in sign-off: nothing.
 
 Open, with no sign-off item behind them (see [Haboob-ECR releases](doc/release.rst), Known limitations):
-- `osc_a_clk` must keep its duty cycle within 49.74% to 50.26% at its pad, against the 45% to 55% that board oscillators commonly specify.
-- The reference model does not frame short symbols or starts that the framer ignores, so the bench checks those symbols by their timing, their guard and their MER, and the symbols before them bit for bit.
-- The SHORT_SYMBOL mutant script's mutant 3 is caught only by the framer's unit bench, and the register handshake's unit bench does not cover the core's read word register opening in reset, or a request raised while the register file sees the core in reset.
+- `osc_a_clk` must keep its duty cycle within 49.67% to 50.33% at its pad, against the 45% to 55% that board oscillators commonly specify.
+- The reference model does not frame short or merged symbols or starts that the framer ignores, so the bench checks those symbols by their timing, their guard and their MER, and the symbols before them bit for bit.
+- With no symbol in progress, a start ignored for a full playout queue loses its symbol's samples, and nothing is stored or counted.
+- The SHORT_SYMBOL mutant script's mutants 3 and 12 are caught only by the framer's unit bench, `both_resets` ends at 5.86 ms of its 6 ms simulated-time limit, and the register handshake's unit bench does not cover the core's read word register opening in reset, or a request raised while the register file sees the core in reset.
 - The clocking unit benches' run script reports its three Icarus switch runs as failed, since it still expects both switch enables unknown at power-up.
 - The bench's two oscillator processes repeat each other.
 
@@ -92,8 +91,8 @@ review, the interface, the integration notes, the release notes, the
 top-level verification and the system model. The run table and the record
 of each run that decided something are in `runs/`.
 
-Releases 1.1 to 1.3 build and sign off with `make signoff` at commit
-b81b5be. Release 1.2's metal-only change, its patches and its scripts stay
+Release 1.4 (run 29) builds at commit faa2d9d, and releases 1.1 to 1.3
+build and sign off with `make signoff` at commit b81b5be. Release 1.2's metal-only change, its patches and its scripts stay
 in `eco/short_symbol`, outside the build and CI, and run at that commit.
 
 ## Building and testing
