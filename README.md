@@ -106,13 +106,13 @@ missing (make, gawk and NumPy among them) and runs `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | in three lines side by side: the flow through placement, `signoff run --early` on the placed database and the floorplan check; the four-state start-up, the proofs, the shift gate check and the SHORT_SYMBOL mutants; and sign-off's lock, design, bench, coverage and mutant checks. On a clean clone with an empty `HOME`, `.ci/run` passed in about 31 minutes |
+| `make ci` | in three lines side by side: the flow through placement, `signoff run --early` on the placed database and the floorplan check; the four-state start-up, the proofs, the shift gate check and the SHORT_SYMBOL mutants; and sign-off's lock, design, bench, coverage and mutant checks. On a clean clone of 4b67924 with an empty `HOME`, `.ci/run` passed all 8 parts in about 21 minutes, the SHORT_SYMBOL mutants taking 20 |
 | `make place` | synthesis, floorplan, power grid, placement |
 | `make final` | spare cells, scan, clock tree, shift hold, routing, the fix-up stage, GDS and the final database |
 | `make views`, `make views-update` | the hand-off views in `build/views` (GDS, LEF, Liberty, netlist, SPEF, SDC), and the copy of the built LEF and Liberty over those in `views/` |
 | `make signoff` | builds the layout and its views, runs our own scripts and the netlist switch test on it, and the complete sign-off run with `--record` |
 | `make switch-test`, `make switch-sweep` | the netlist switch test at the slow and fast corners, and at eight `osc_b` offsets (the sweep is not part of `make signoff`) |
-| `make short-symbol-mutants` | the thirteen SHORT_SYMBOL and merged-symbol mutants through the bench |
+| `make short-symbol-mutants` | the fourteen SHORT_SYMBOL and merged-symbol mutants through the bench |
 | `make unit`, `make proofs`, `make shift-gates` | the unit benches under `tests/unit/`, the proof that mutant 28 is equivalent, and the bench's scan run with every clock gate checked open |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
