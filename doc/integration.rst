@@ -401,8 +401,8 @@ Oscillator    Period (ns) Shortest phase in the test   Duty cycle at the pad  Ru
 Both phases are the slow corner's, and both are low phases at the root,
 whose falling edge leaves the switch's combiner late (clock tree chapter,
 Rise and fall). They come from the clock tree's rise and fall difference
-and not from the switch, and in runs 23 and 29 they were the same at all
-eight ``osc_b`` offsets of ``make switch-sweep``. At the fast corner they
+and not from the switch, and in runs 23, 29 and 30 they were the same at
+all eight ``osc_b`` offsets of ``make switch-sweep``. At the fast corner they
 are 4.547 and 5.198 ns, also low phases at the root, which allow 49.48% to
 50.52% and 43.30% to 56.70%. ``make switch-sweep`` prints the same figures
 from its own runs.

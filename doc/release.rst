@@ -69,6 +69,7 @@ core clock insertion and skew  2.361 ns and 0.393 ns (func8, slow corner)
 rise minus fall at any sink    29.5 ps at worst (func8, slow corner)
 port skew, shift               0.956 ns, limit 1.2
 netlist switch test            five switches pass at the slow and fast corners,
+                               and at eight offsets at the slow corner,
                                shortest phase 4.530 ns, framing within 25,374
                                cycles
 static IR drop                 0.399% (4.78 mV), on 39.16 mW

@@ -153,6 +153,9 @@ of simulated time, close to the bench's 6 ms limit. ``make signoff`` was
 repeated on the commit with that bench, 4b67924, and gave ``SIGNOFF PASS
 haboob_ecr: 30 passed`` with the same figures, mutant 28 the only survivor
 of the draw, and every own script passing again. The eight-offset switch
-sweep was not run on run 30. The model does not frame short or merged
+sweep (``make switch-sweep SWEEP_JOBS=8``) passed at all eight ``osc_b``
+offsets at the slow corner, each with a shortest phase of 4.530 ns and
+framing within 25,373 cycles, and at offset 0 at the fast corner with
+4.547 ns. The model does not frame short or merged
 symbols, so the bench checks the symbols after them by timing, guard and
 MER.

@@ -40,7 +40,7 @@ channel where the logic and the clock trunk sit.
 | Core clock insertion, slow corner with OCV | at most 2.7 ns | 2.361 ns in func8, 2.311 ns in func7 |
 | Core clock skew, slow corner | at most 0.6 ns | 0.393 ns, and shift port skew 0.956 ns against 1.2 |
 | Rise and fall difference, func8 and func7 | at most 40 ps at every corner (plan) | slow 29.5 ps in func8 and 27.4 ps in func7, typical 24.5 and 26.3 ps, fast 14.7 and 16.9 ps |
-| Netlist switch test | no core pulse under 4.5 ns, framing within 80,000 cycles | five switches pass at the slow and fast corners, shortest phase 4.530 ns, framing within 25,374 cycles |
+| Netlist switch test | no core pulse under 4.5 ns, framing within 80,000 cycles | five switches pass at the slow and fast corners, and at eight `osc_b` offsets at the slow corner, shortest phase 4.530 ns, framing within 25,374 cycles |
 | Global route overflow | none | none |
 | Detailed route violations | none | 0, no antenna net |
 | DRC, kit deck with its extra rules | no violation | none, and LVS clean |
