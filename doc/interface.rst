@@ -38,9 +38,11 @@ start takes them as its own and is dropped like a short symbol, whether it
 reaches 2,048 useful samples or is cut short. The next complete symbol
 clears the pilot history and searches the pilot phase again, so it and the
 two complete symbols after it are muted, and the third after it is played
-again. With no symbol in progress the ignored symbol's samples are lost,
-and nothing is stored or counted. A start ignored in a guard is taken as a
-stray pulse, and its symbol carries on.
+again. The sample that comes with the ignored start does not count as
+taken, so a symbol whose useful sample 2,047 comes with it is complete and
+is played. With no symbol in progress, as after that sample, the ignored
+symbol's samples are lost, and nothing is stored or counted. A start
+ignored in a guard is taken as a stray pulse, and its symbol carries on.
 
 A short symbol is stored as it stands, counted in SYMBOL_COUNT and flagged
 in SHORT_SYMBOL, and then dropped (design specification, section

@@ -6,7 +6,7 @@
 // guard count runs from its start meanwhile. A symbol still being written when
 // the next useful part begins is short: it is reported by symbol_short instead
 // of symbol_stored, and the next symbol overwrites its buffer. A symbol that
-// takes the samples of a start ignored for a full playout queue is reported
+// takes samples after a start ignored for a full playout queue is reported
 // short as well, with symbol_merged.
 module ecr_rx_framer #(
   parameter int CANCEL_LATENCY = 4
@@ -188,8 +188,9 @@ module ecr_rx_framer #(
       end
 
       // A start ignored for a full queue brings samples that the symbol in
-      // progress takes as its own, from this sample on. That symbol is then
-      // dropped like a short one. A start in a guard is taken as a stray pulse.
+      // progress takes as its own. Taking one after the start's own sample
+      // merges it, so a start on useful sample 2,047 leaves it complete. A
+      // start in a guard is taken as a stray pulse.
       if (begin_useful) begin
         writing_merged <= queue_ignored;
       end else if (write_old & old_complete) begin

@@ -80,10 +80,13 @@ counted, and while ``playout_full`` is high.
 
 A start ignored for ``playout_full`` brings another symbol's samples, which
 the symbol in progress takes as its own from that sample on. That symbol is
-merged. If it is cut short it is reported short as usual, and if it reaches
-2,047 it is reported with ``symbol_short`` as well, never with
-``symbol_stored``. Either way ``symbol_merged`` pulses with ``symbol_short``,
-and the next symbol is written into its buffer. A start ignored in a guard
+merged if it takes a sample after the start's own. If it is cut short it is
+reported short as usual, and if it reaches 2,047 it is reported with
+``symbol_short`` as well, never with ``symbol_stored``. Either way
+``symbol_merged`` pulses with ``symbol_short``, and the next symbol is
+written into its buffer. A symbol for which the start's sample is useful
+sample 2,047 is complete and reported with ``symbol_stored``, and the
+ignored symbol's later samples are not written. A start ignored in a guard
 brings no samples of its own, and the symbol carries on.
 
 Hold and reset
@@ -120,7 +123,7 @@ symbol_start        out   1     pulse, a symbol start was taken
 symbol_guard        out   2     guard of the last symbol taken
 symbol_stored       out   1     pulse, with the write of the last useful sample
 symbol_short        out   1     pulse, a short or merged symbol stored, with the write that begins the next useful part or of useful sample 2,047
-symbol_merged       out   1     pulse with ``symbol_short``, the symbol took the samples of a start ignored for ``playout_full``
+symbol_merged       out   1     pulse with ``symbol_short``, the symbol took samples after a start ignored for ``playout_full``
 stored_buffer       out   1     buffer of the symbol just stored, short or complete
 fill_buffer         out   1     buffer of the write on ``rx_*``
 framed              out   1     STATUS.RX_FRAMED
@@ -439,7 +442,8 @@ equalizer       transmit image word for word against the model (random bins and 
 framer          every guard, symbols one sample short and long, a hold with a start under it and
                 a start in the first cycle after it, a reset in mid-symbol, ``symbol_start`` and
                 ``symbol_stored`` cycles, buffer order, ``framed``, each stored buffer against the
-                samples after its guard
+                samples after its guard, starts ignored for ``playout_full`` in mid-symbol, on
+                useful samples 0 and 2,047 and in a guard
 scheduler       every pass start and playout at its exact cycle with guard, buffer and transmit
                 flag, ``history_complete`` rising one cycle after and exactly at a weights
                 start, two switches through a model that stops the clock while it changes the
@@ -459,12 +463,16 @@ reset           no control output of the four units unknown during and after res
 Bench           Result            Bad input and result
 =============== ================= ======================================================
 equalizer       pass              one expected word changed: fail, word 517
-framer          pass              last symbol two samples short: fail, 9 of 10 stored
+framer          pass              last symbol two samples short: fail, 21 of 22 stored
 scheduler       pass              history completes late: fail, 4 of 8 transmitted
 remod           pass              one buffer word inverted: fail at that sample
 chain           pass              one guard sample not a copy of its useful sample: fail
 reset           pass              no reset: fail, unknown control outputs
 =============== ================= ======================================================
+
+The framer's case with the start ignored on useful sample 2,047 was also run
+on a copy of the RTL in which the start's own sample merges the symbol, and
+failed with ``symbol_stored 0 symbol_short 1 for a complete symbol``.
 
 Not covered here: the real SRAM wrapper and clock gate, the units' timing
 against the canceller, transforms and estimator in the top, and a clock

@@ -364,6 +364,12 @@ module framer_tb;
     send((64 << 0) + 2048, 1'b1, 0, 1'b1);
     send_symbol(1);
 
+    // A start with the queue full on useful sample 2,047 leaves that symbol
+    // complete, and the ignored symbol's later samples are not written.
+    send((64 << 0) + 2047, 1'b1, 0);
+    send((64 << 0) + 2048, 1'b1, 0, 1'b1);
+    send_symbol(1);
+
     // A merged symbol cut short by the next start
     send((64 << 0) + 300, 1'b1, 0);
     send(700, 1'b1, 0, 1'b1);
@@ -400,7 +406,7 @@ module framer_tb;
 `endif
     repeat (20) @(negedge clock);
 
-    if (stored_count != 20) fail($sformatf("%0d complete symbols stored, expected 20", stored_count));
+    if (stored_count != 22) fail($sformatf("%0d complete symbols stored, expected 22", stored_count));
     if (short_count != 8) fail($sformatf("%0d short symbols stored, expected 8", short_count));
     if (merged_count != 3) fail($sformatf("%0d of them merged, expected 3", merged_count));
     $display("%0d complete and %0d short symbols stored, %0d of them merged", stored_count, short_count, merged_count);
