@@ -810,15 +810,26 @@ Resets at the serving edge
 A zero-delay run cannot show a reset that falls inside a register's setup
 and hold window, so ``tests/unit/clocking/tb_access_reset.sv`` runs three
 copies of the register file and the core's register handshake side by side
-in Icarus. One reset falls 1 ps before the edge in question in the first
-copy, in the same time step in the second and 1 ps after it in the third. A
-flop that the copies load differently at that edge may take any copy's
-value, and every mix must be an allowed outcome. Trials put an APB reset at
-the edge that takes a CANCELLER write's setup phase and at core edges 1 to 5
-after ``access_request``, a core reset at ``pclk`` edges 1 to 9 after a
-STATUS read's setup phase, and an APB reset across a STATUS read while
-SHORT_SYMBOL is set. A cut CANCELLER write must leave 0x0000_1001 or
-0x0000_0801, and a read must complete whole with ``apb_pslverr`` low, or
+in Icarus. One reset falls or rises 1 ps before the edge in question in the
+first copy, in the same time step in the second and 1 ps after it in the
+third. A flop that the copies load differently at that edge may take any
+copy's value, and every mix must be an allowed outcome.
+
+================================= ============================================================================
+Trials                            Reset and edge
+================================= ============================================================================
+CANCELLER write cut               APB reset at the edge that takes the setup phase, and at core edges 1 to 5
+                                  after ``access_request``
+STATUS read answered              core reset at ``pclk`` edges 1 to 9 after the setup phase
+STATUS read cut                   APB reset at ``pclk`` edges 1 to 7 after the setup phase, SHORT_SYMBOL set
+STATUS read served                core reset at core edges 1 to 5 after ``access_request``, SHORT_SYMBOL set,
+                                  ending while the request is still up
+STATUS read refused               core reset ending at a core edge, read set up in one of the five ``pclk``
+                                  cycles from the one in which it ends, at three phases against ``pclk``
+================================= ============================================================================
+
+A cut CANCELLER write must leave 0x0000_1001 or 0x0000_0801, and a read
+caught by a core reset must complete whole with ``apb_pslverr`` low, or
 with ``apb_pslverr`` high and data 0.
 
 The mix is taken over the register file's response flops, ``apb_pready``,
@@ -828,15 +839,71 @@ first version of the bench mixed the port's bits instead. It failed on the
 mended RTL with a mix of one copy's ``apb_pslverr`` and another copy's
 forced data, which no circuit can produce, and was corrected to the flops.
 
+In the served trials, core edge 3 is the one that serves the read. A
+CANCELLER read first leaves 0x0000_1001 in the core's read word, and right
+after the reset edge the word must still hold it or hold the served
+0xB6DB_013F. It must then keep that value at every core edge through the
+reset and the response, as the chapter Clock-domain crossings has it in
+section Resets during a handshake. A trace showed every copy's core leaving
+its reset with ``access_request`` still high, so a second serve shows as a
+read completing with ``apb_pslverr`` low and SHORT_SYMBOL 0. It did so on a
+copy whose idle level resets high, which earlier trials catch as well. On
+the RTL every read completed with ``apb_pslverr`` high, and at edge 3 the
+first copy kept 0x0000_1001 while the other two took the served word.
+
+The refused trials follow the interface description's section Resets. A
+read set up before the core reset ends or in the first ``pclk`` cycle after
+it must be refused with ``apb_pslverr`` high, data 0 and no wait state, and
+one set up three ``pclk`` cycles after the core's second edge or later must
+be served with 4 or 5 wait states. Between the two either outcome is
+allowed. A short symbol is stored once every copy's core runs, and the next
+read must return SHORT_SYMBOL 1 after a refused read and 0 after a served
+one, so a refused read must never be served. On the RTL every copy refused
+the reads set up as late as 26.3 ns after the end and served those set up
+from 39.7 ns on. In two trials, at 34.7 ns and 35.2 ns, the first two copies
+served the read and the third, whose core had left its reset one cycle
+later, refused it.
+
 On the RTL before the change the bench failed with ``APB reset at core edge
 3 after access_request: the core can load CANCELLER 0x00001801`` and ``core
 reset at pclk edge 4 after the STATUS setup phase: the read can complete
 with pslverr 0 and data other than 0xb6db013f``. The corrected bench fails
 in the same way on a copy of the mended RTL whose read word register again
-takes the error level per bit. It does not catch a copy whose response
-register in the core opens its clock gate in reset again, since no trial
-puts a core edge inside the window of the response edge. No trial covers a
-request raised while the register file still sees the core in reset.
+takes the error level per bit.
+
+Two more broken copies were run through the unit run script with
+``RTL_DIR``. In the first, ``u_response_gate`` takes the core reset on its
+``reset_n`` again and so opens in reset. In the second, the register file
+keeps an access that it has refused, and raises its request once it sees
+the core out of reset. In this bench each failed only the new trials.
+
+=============== ============================================================================================
+Copy            First failing line
+=============== ============================================================================================
+response gate   ``core reset at core edge 1 after the STATUS access_request: copy 0's core read word is
+                0xb6db003f after the reset edge, not 0x00001001 or the served 0xb6db013f``
+refused access  ``STATUS read set up 8.591 ns before the core reset ends: copy 0 read 0xb6db003f pslverr 0
+                after the refused read``
+=============== ============================================================================================
+
+The first copy failed all five served trials with 15 errors, and the
+second ten of the fifteen refused trials with 28 errors, the late serve
+having cleared the short symbol. The second copy also fails the register
+file's bench, whose ID and BANDWIDTH reads in core reset take the refused
+access's error response. A copy whose
+response gate is enabled by ``access_request_seen`` instead of ``serve``
+already failed the answered trials at ``pclk`` edges 4 to 7, since it
+reloads the word after the serve as well.
+
+The served trials check the core's read word rather than a wrong APB
+response. Every response that the register file takes after a core reset
+falls carries ``access_error`` high, so a word reloaded in reset could only
+reach ``apb_prdata`` if a core edge fell within the window of the ``pclk``
+edge that takes the response, and no trial places one there. No trial
+covers a CANCELLER write caught by a core reset that ends while its
+request is up. The interface description lets such a write take effect or
+not, while the chapter Clocking, resets and registers, section Register
+file, says the core does not serve the request after the reset.
 
 SHORT_SYMBOL mutants
 ~~~~~~~~~~~~~~~~~~~~

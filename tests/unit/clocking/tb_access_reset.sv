@@ -15,6 +15,7 @@ module access_copy (
   output logic        apb_pready,
   output logic        apb_pslverr,
   output logic [31:0] read_register,
+  output logic [31:0] core_read_word,
   input  logic        symbol_short,
   input  logic [15:0] symbol_count,
   output logic        adapt_enable,
@@ -82,6 +83,7 @@ module access_copy (
   // The register file's read word register, which apb_pslverr forces to
   // zero at the port
   assign read_register = u_apb_regs.read_data;
+  assign core_read_word = access_read_data;
 
   ecr_config_sync u_config_sync (
     .clock(core_clock),
@@ -117,13 +119,13 @@ endmodule
 // One reset alone at the edge that serves or answers a register access.
 //
 // Three copies of the register file and its core handshake see the same
-// clocks and transfers. Each trial asserts one reset in every copy at the
-// same clock edge, 1 ps before it in copy 0, in its own time step in copy 1
-// and 1 ps after it in copy 2. A flop whose input changes within its setup
-// and hold window can take either value, so every flop at a unit's output
-// that the copies load differently at that edge may come from any copy. The
-// bench takes every such mix as a possible outcome and requires each to be
-// allowed. Flops inside the units are not mixed.
+// clocks and transfers. Each trial asserts or releases one reset in every
+// copy at the same clock edge, 1 ps before it in copy 0, in its own time step
+// in copy 1 and 1 ps after it in copy 2. A flop whose input changes within
+// its setup and hold window can take either value, so every flop at a unit's
+// output that the copies load differently at that edge may come from any
+// copy. The bench takes every such mix as a possible outcome and requires
+// each to be allowed. Flops inside the units are not mixed.
 module tb_access_reset;
 
   localparam int COPIES = 3;
@@ -154,12 +156,14 @@ module tb_access_reset;
   logic        apb_pready [COPIES];
   logic        apb_pslverr [COPIES];
   logic [31:0] read_register [COPIES];
+  logic [31:0] core_read_word [COPIES];
   logic        adapt_enable [COPIES];
   logic [4:0]  step_shift [COPIES];
   logic        access_request [COPIES];
 
   logic [31:0] read_data [COPIES];
   logic        read_error [COPIES];
+  int          wait_states [COPIES];
   bit          transfer_cut [COPIES];
   logic [5:0]  loaded_canceller [COPIES];
   logic [33:0] loaded_response [COPIES];
@@ -180,6 +184,7 @@ module tb_access_reset;
       .apb_pready(apb_pready[c]),
       .apb_pslverr(apb_pslverr[c]),
       .read_register(read_register[c]),
+      .core_read_word(core_read_word[c]),
       .symbol_short(symbol_short),
       .symbol_count(COUNT),
       .adapt_enable(adapt_enable[c]),
@@ -249,6 +254,7 @@ module tb_access_reset;
     end
     read_data[c] = apb_prdata[c];
     read_error[c] = apb_pslverr[c];
+    wait_states[c] = waits;
     if (transfer_cut[c]) begin
       apb_psel[c] = 1'b0;
       apb_penable[c] = 1'b0;
@@ -285,21 +291,21 @@ module tb_access_reset;
     symbol_short = 1'b0;
   endtask
 
-  // Each copy's reset falls at edge_time plus its skew.
-  task automatic reset_copy(input int c, input realtime edge_time, input bit core_side);
+  // Each copy's reset takes level at edge_time plus its skew.
+  task automatic reset_copy(input int c, input realtime edge_time, input bit core_side, input bit level);
     #(edge_time + SKEW * (c - 1) - $realtime);
     if (core_side) begin
-      core_rst_n[c] = 1'b0;
+      core_rst_n[c] = level;
     end else begin
-      apb_presetn[c] = 1'b0;
+      apb_presetn[c] = level;
     end
   endtask
 
-  task automatic reset_at(input realtime edge_time, input bit core_side);
+  task automatic reset_at(input realtime edge_time, input bit core_side, input bit level = 1'b0);
     fork
-      reset_copy(0, edge_time, core_side);
-      reset_copy(1, edge_time, core_side);
-      reset_copy(2, edge_time, core_side);
+      reset_copy(0, edge_time, core_side, level);
+      reset_copy(1, edge_time, core_side, level);
+      reset_copy(2, edge_time, core_side, level);
     join_none
   endtask
 
@@ -536,6 +542,165 @@ module tb_access_reset;
     check_known(step);
   endtask
 
+  // STATUS read whose serving core edge meets a core reset
+  //
+  // The core's read word has no reset and its gate stays closed in reset, so
+  // at that edge it keeps the word of the access before or takes the served
+  // word, and then holds it. A mix of the two never reaches the APB side,
+  // because access_error stays high until the next serve. A CANCELLER read
+  // first leaves a word that no STATUS read gives. The reset ends while the
+  // request is still up, and the core must not serve it again.
+  task automatic serve_trial(input int edges);
+    realtime edge_time;
+    logic [31:0] word;
+    logic [31:0] old_word [COPIES];
+    logic [31:0] held_word [COPIES];
+    bit changed [COPIES];
+    string step;
+    step = $sformatf("core reset at core edge %0d after the STATUS access_request", edges);
+    word = status_word(1'b1);
+
+    read_all(ADDRESS_CANCELLER);
+    for (int c = 0; c < COPIES; c++) begin
+      old_word[c] = core_read_word[c];
+      changed[c] = 1'b0;
+    end
+    pulse_short_symbol();
+    fork
+      read_all(ADDRESS_STATUS);
+      begin
+        @(posedge access_request[0]);
+        for (int k = 1; k < edges; k++) begin
+          @(posedge core_clock);
+        end
+        @(negedge core_clock);
+        edge_time = $realtime + HALF_CORE;
+        reset_at(edge_time, 1'b1);
+        #(edge_time - $realtime + 0.5);
+        for (int c = 0; c < COPIES; c++) begin
+          held_word[c] = core_read_word[c];
+          if (held_word[c] !== old_word[c] && held_word[c] !== word) begin
+            fail($sformatf("%s: copy %0d's core read word is 0x%08h after the reset edge, not 0x%08h or the served 0x%08h",
+                           step, c, held_word[c], old_word[c], word));
+          end
+        end
+        fork
+          release_resets();
+          repeat (12) begin
+            @(posedge core_clock);
+            #(DRIVE);
+            for (int c = 0; c < COPIES; c++) begin
+              if (!changed[c] && core_read_word[c] !== held_word[c]) begin
+                changed[c] = 1'b1;
+                fail($sformatf("%s: copy %0d's core read word changed from 0x%08h to 0x%08h after the reset edge",
+                               step, c, held_word[c], core_read_word[c]));
+              end
+            end
+          end
+        join
+      end
+    join
+    for (int c = 0; c < COPIES; c++) begin
+      if (!(read_error[c] === 1'b0 && read_data[c] === word) && !(read_error[c] === 1'b1 && read_data[c] === 32'd0)) begin
+        fail($sformatf("%s: copy %0d completed with pslverr %b and data 0x%08h", step, c, read_error[c], read_data[c]));
+      end
+    end
+    $display("%s: pslverr %b, %b, %b, core read word 0x%08h, 0x%08h, 0x%08h", step, read_error[0], read_error[1],
+             read_error[2], held_word[0], held_word[1], held_word[2]);
+
+    repeat (6) @(posedge pclk);
+    read_all(ADDRESS_STATUS);
+    for (int c = 0; c < COPIES; c++) begin
+      if (read_error[c] !== 1'b0 || read_data[c] !== status_word(1'b0)) begin
+        fail($sformatf("%s: copy %0d read 0x%08h pslverr %b after the core reset", step, c, read_data[c],
+                       read_error[c]));
+      end
+    end
+    check_known(step);
+  endtask
+
+  // STATUS read set up while the register file sees the core in reset
+  //
+  // The core reset ends at a core edge, so the first and last copies' cores
+  // leave it one core cycle apart. The register file sees the end two to
+  // three pclk cycles after the core's second edge, and until then it
+  // refuses a read at once with pslverr 1 and data 0. A read set up before
+  // the reset ends or in the first pclk cycle after it is refused, one set up
+  // later may be, and from three pclk cycles after the core's second edge on
+  // a read is served. A refused read is not served, so SHORT_SYMBOL, set once
+  // every core runs, stays for the next read.
+  task automatic refused_trial(input int edges, input int delay);
+    realtime edge_time;
+    realtime setup_time;
+    realtime setup_edge;
+    bit refused [COPIES];
+    string outcome [COPIES];
+    string step;
+
+    @(posedge pclk);
+    #(DRIVE);
+    for (int c = 0; c < COPIES; c++) begin
+      core_rst_n[c] = 1'b0;
+    end
+    repeat (4) @(posedge pclk);
+    fork
+      begin
+        @(negedge core_clock);
+        repeat (delay) @(negedge core_clock);
+        edge_time = $realtime + HALF_CORE;
+        reset_at(edge_time, 1'b1, 1'b1);
+        #(edge_time - $realtime + 0.5);
+        repeat (2) @(posedge core_clock);
+        pulse_short_symbol();
+      end
+      begin
+        repeat (edges - 1) @(posedge pclk);
+        #(DRIVE);
+        setup_time = $realtime;
+        setup_edge = setup_time - DRIVE + 2.0 * HALF_PCLK;
+        read_all(ADDRESS_STATUS, 1'b1);
+      end
+    join
+    if (setup_time < edge_time) begin
+      step = $sformatf("STATUS read set up %0.3f ns before the core reset ends", edge_time - setup_time);
+    end else begin
+      step = $sformatf("STATUS read set up %0.3f ns after the core reset ends", setup_time - edge_time);
+    end
+    for (int c = 0; c < COPIES; c++) begin
+      refused[c] = read_error[c] === 1'b1;
+      outcome[c] = refused[c] ? "refused" : "served";
+      if (refused[c] && (read_data[c] !== 32'd0 || wait_states[c] != 0)) begin
+        fail($sformatf("%s: copy %0d was refused with data 0x%08h after %0d wait states", step, c, read_data[c],
+                       wait_states[c]));
+      end
+      if (!refused[c] && (read_error[c] !== 1'b0 || read_data[c] !== status_word(1'b1) || wait_states[c] < 4 ||
+                          wait_states[c] > 5)) begin
+        fail($sformatf("%s: copy %0d completed with pslverr %b and data 0x%08h after %0d wait states", step, c,
+                       read_error[c], read_data[c], wait_states[c]));
+      end
+      if (!refused[c] && setup_edge <= edge_time + 4.0 * HALF_PCLK) begin
+        fail($sformatf("%s: copy %0d served a read set up before the register file can see the core out of reset",
+                       step, c));
+      end
+      if (refused[c] && setup_edge > edge_time + 4.0 * HALF_CORE + 6.0 * HALF_PCLK) begin
+        fail($sformatf("%s: copy %0d refused a read set up %0.3f ns after the core reset ended", step, c,
+                       setup_edge - edge_time));
+      end
+    end
+    $display("%s: %s, %s, %s, wait states %0d, %0d, %0d", step, outcome[0], outcome[1], outcome[2], wait_states[0],
+             wait_states[1], wait_states[2]);
+
+    repeat (6) @(posedge pclk);
+    read_all(ADDRESS_STATUS);
+    for (int c = 0; c < COPIES; c++) begin
+      if (read_error[c] !== 1'b0 || read_data[c] !== status_word(refused[c])) begin
+        fail($sformatf("%s: copy %0d read 0x%08h pslverr %b after the %s read", step, c, read_data[c], read_error[c],
+                       outcome[c]));
+      end
+    end
+    check_known(step);
+  endtask
+
   initial begin
     for (int c = 0; c < COPIES; c++) begin
       core_rst_n[c] = 1'b1;
@@ -567,6 +732,14 @@ module tb_access_reset;
     end
     for (int edges = 1; edges <= 7; edges++) begin
       cut_status_trial(edges);
+    end
+    for (int edges = 1; edges <= 5; edges++) begin
+      serve_trial(edges);
+    end
+    for (int delay = 0; delay <= 2; delay++) begin
+      for (int edges = 1; edges <= 5; edges++) begin
+        refused_trial(edges, delay);
+      end
     end
 
     if (errors == 0) begin
