@@ -273,7 +273,9 @@ APB inputs and outputs            ``pclk``    8.0          8.0         16.0     
 The resets assert asynchronously and are released through synchronizers,
 so in the functional modes they only carry a bound of one core period from
 the port to every register. In shift the tester holds both resets
-inactive.
+inactive. The chip's reset control must hold ``core_rst_n`` low for the
+minimum time that the interface description gives in section Resets, or an
+APB access made as the reset falls can be served after it.
 
 Scan
 ----

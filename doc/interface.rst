@@ -248,7 +248,8 @@ both             The clock selection returns to ``osc_a`` through the switch's n
 ================ ===========================================================================================
 
 Both resets assert asynchronously and are released through a synchronizer in
-their own domain. The core domain leaves its reset on the second core clock
+their own domain. ``core_rst_n`` must stay low for at least 100 ns each time
+it is asserted. The core domain leaves its reset on the second core clock
 edge after ``core_rst_n`` rises, and the register file sees this two to three
 ``pclk`` cycles later. Between the fall of ``core_rst_n`` and that moment,
 an access to CANCELLER or STATUS completes with ``apb_pslverr`` high, after
@@ -262,8 +263,17 @@ high and read data 0, unless its ``apb_pready`` is already high, in which
 case it completes normally at the next edge. If the core served it just before the reset, it can
 also complete as served, with ``apb_pslverr`` low and the whole read word.
 A write served just before the reset is undone, since the reset returns
-CANCELLER to its reset value. An access whose handshake meets the end of a core reset completes
-with ``apb_pslverr`` high, and its write may or may not have taken effect.
+CANCELLER to its reset value. The core never serves such an access after its
+reset, so a write that it had not served before the reset has no effect.
+
+The minimum width of ``core_rst_n`` keeps such an access from being served
+after the reset. The register file sees the fall two to three ``pclk``
+cycles late and can still pass an access to the core just after it, and the
+core must see that access before it leaves its reset. After a shorter pulse the core can serve
+the access once after its reset while the transfer completes with
+``apb_pslverr`` high or low, and a read's word can change in the ``pclk``
+cycle that takes it. A pulse that the register file misses leaves the
+access to be served as usual.
 
 An APB reset alone ends the transfer in progress without a response. The
 register file passes an access to CANCELLER or STATUS to the core at the

@@ -94,10 +94,12 @@ Known limitations
 * A dropped symbol's quarter of the pilot positions keeps older estimates,
   whose time extrapolation then assumes an age one period too small, which
   a changing channel shows in the next three symbols.
-* SHORT_SYMBOL mutants 3 and 12 are caught only by the framer's unit bench,
-  and the register handshake's unit bench does not cover the core's read
-  word register opening its clock gate in reset, or a request raised while
-  the register file sees the core in reset.
+* SHORT_SYMBOL mutants 3 and 12 are caught only by the framer's unit bench.
+* ``core_rst_n`` must stay low for at least 100 ns (interface description,
+  section Resets). After a shorter pulse an APB access to CANCELLER or
+  STATUS made as it falls can be served after the reset, while the transfer
+  completes with ``apb_pslverr`` high or low, and a read's word can change
+  in the ``pclk`` cycle that takes it.
 * ``osc_a_clk`` must keep its duty cycle within the window given in the
   integration notes, section Oscillator duty cycle.
 * The limitations of release 1.1 below still hold where they concern the

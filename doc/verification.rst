@@ -826,6 +826,11 @@ STATUS read served                core reset at core edges 1 to 5 after ``access
                                   ending while the request is still up
 STATUS read refused               core reset ending at a core edge, read set up in one of the five ``pclk``
                                   cycles from the one in which it ends, at three phases against ``pclk``
+CANCELLER write caught            core reset one core cycle long at core edges 1 to 4 after ``access_request``
+CANCELLER write raised            core reset at the ``pclk`` edge that raises ``access_request``, ending at
+                                  core edge 1, 2 or 3 after it
+CANCELLER write, minimum reset    core reset of 100 ns falling 10 ns before to 20 ns after the edge that takes
+                                  the setup phase, in steps of 5 ns
 ================================= ============================================================================
 
 A cut CANCELLER write must leave 0x0000_1001 or 0x0000_0801, and a read
@@ -850,6 +855,22 @@ read completing with ``apb_pslverr`` low and SHORT_SYMBOL 0. It did so on a
 copy whose idle level resets high, which earlier trials catch as well. On
 the RTL every read completed with ``apb_pslverr`` high, and at edge 3 the
 first copy kept 0x0000_1001 while the other two took the served word.
+
+The caught and raised trials write 0x0000_0801 over the reset value
+0x0000_1001 with a core reset that ends at a core edge, so the copies'
+cores leave it one cycle apart. In the raised trials the first copy's
+request rises 1 ps after the fall. Every copy's core must leave its reset
+with the request still up, and the write must complete with
+``apb_pslverr`` high. The core may load the written value once at most,
+and CANCELLER must hold one of the two values at every core edge and when
+read back. On the RTL every write completed with ``apb_pslverr`` high after
+3 to 5 wait states and left 0x0000_1001. The core served it before the
+reset at edges 3 and 4, and never after the reset. A serve is counted at
+the falling core edge, where its one-cycle pulse is stable. A scratch copy of the bench ran these trials at twelve
+starting phases of the core clock, 1.77 ns apart, and they passed at all of
+them, with the serve counted at the rising edge as it was then. There a reset at core edge 5 after the request, or one ending at core
+edge 4 after the raising edge, could end after the request had fallen, so
+the trials stop short of those edges.
 
 The refused trials follow the interface description's section Resets. A
 read set up before the core reset ends or in the first ``pclk`` cycle after
@@ -888,22 +909,109 @@ refused access  ``STATUS read set up 8.591 ns before the core reset ends: copy 0
 
 The first copy failed all five served trials with 15 errors, and the
 second ten of the fifteen refused trials with 28 errors, the late serve
-having cleared the short symbol. The second copy also fails the register
-file's bench, whose ID and BANDWIDTH reads in core reset take the refused
-access's error response. A copy whose
-response gate is enabled by ``access_request_seen`` instead of ``serve``
-already failed the answered trials at ``pclk`` edges 4 to 7, since it
-reloads the word after the serve as well.
+having cleared the short symbol. These two runs came before the write
+trials. The second copy also fails the register file's bench, whose ID and
+BANDWIDTH reads in core reset take the refused access's error response. A
+copy whose response gate is enabled by ``access_request_seen`` instead of
+``serve`` already failed the answered trials at ``pclk`` edges 4 to 7,
+since it reloads the word after the serve as well.
+
+Two more copies were run through the unit run script for the write
+trials. In the first, the core's idle level rises after its reset while
+``access_error`` is still high, so the core serves a request that is still
+up once more. In the second, the core reset loads STEP bit 3 from the write
+field instead of 0. Besides the three Icarus switch runs, each failed only
+this bench, and there all seven caught and raised trials. The first did so
+with 24 errors, every write completing with ``apb_pslverr`` low and the core
+serving it twice at edges 3 and 4, and failed the five served trials with
+21 more. The second failed only the write trials, with 63 errors, the
+minimum-width trials included.
+
+=============== ============================================================================================
+Copy            First failing line of the write trials
+=============== ============================================================================================
+serve again     ``core reset at core edge 1 after the CANCELLER access_request, one core cycle long: copy 0
+                completed the write with pslverr 0 after 4 wait states``
+reset field     ``core reset at core edge 1 after the CANCELLER access_request, one core cycle long: copy 0's
+                core holds CANCELLER 0x00001801, neither the old nor the written value``
+=============== ============================================================================================
+
+The trials' own conditions were seen to fail on the RTL in a scratch copy
+of the bench. Run to core edge 5, the caught trials failed with ``copy 2's
+core left its reset with access_request 0``. Moved to the edge that takes
+the setup phase, the raised trials failed with ``copy 0 did not raise
+access_request at the edge of the fall``, and two of them served the write
+after the reset with ``apb_pslverr`` low.
 
 The served trials check the core's read word rather than a wrong APB
-response. Every response that the register file takes after a core reset
-falls carries ``access_error`` high, so a word reloaded in reset could only
-reach ``apb_prdata`` if a core edge fell within the window of the ``pclk``
-edge that takes the response, and no trial places one there. No trial
-covers a CANCELLER write caught by a core reset that ends while its
-request is up. The interface description lets such a write take effect or
-not, while the chapter Clocking, resets and registers, section Register
-file, says the core does not serve the request after the reset.
+response. In these trials every response that the register file takes
+after a core reset falls carries ``access_error`` high, so a word reloaded
+in reset could only reach ``apb_prdata`` if a core edge fell within the
+window of the ``pclk`` edge that takes the response, and no trial places
+one there.
+
+The interface description requires ``core_rst_n`` low for at least 100 ns
+(section Resets). The minimum-width trials hold it low for exactly that,
+with the fall from 10 ns before to 20 ns after the edge that takes a
+CANCELLER write's setup phase in steps of 5 ns, so at the latest on the edge
+that raises the request and before the core can serve it. Every write must
+complete with ``apb_pslverr`` high, every core must leave its reset with the
+request down, no core may serve the write, and CANCELLER must then read
+back its reset value. On the RTL every write completed with ``apb_pslverr``
+high after 2 to 4 wait states. Run alone in a scratch copy of the bench,
+which otherwise stops printing at its 40th error, these trials failed on the
+copy whose idle level resets high with ``core reset of 100 ns from -10 ns
+after the CANCELLER setup edge: copy 0 completed the write with pslverr 0
+after 8 wait states``, and on the reset field copy with ``copy 0 read
+CANCELLER 0x00001801 pslverr 0 after the reset, not the reset value``. The
+serve again copy passes them, since after a reset of this width the request
+has fallen before the core leaves its reset.
+
+The caught and raised trials use resets of one to three core cycles, below
+that minimum, where the outcome still holds because the request was up when
+the reset fell. Shorter pulses that fall before the request rises are not
+in the trials, because there the design does not keep to the interface
+description's outcome, which is why it sets the minimum. The register file
+sees the reset two ``pclk`` cycles late and raises the request anyway. If
+the core leaves its reset before its request synchronizer shows the
+request, it serves the write once after the reset, and the transfer
+completes with ``apb_pslverr`` high if the reset's low idle level reaches
+the register file first and low if the serve does. A sweep in a scratch
+copy of the bench placed the fall in steps of about 1.3 ns from 80 ns
+before to 69 ns after the edge that takes the setup phase, with fourteen
+widths from 0.3 to 80 ns at six core phases, 9,744 trials of three copies
+each. Another 960 put the fall on one of the five ``pclk`` edges or ten
+core edges from that edge on, and the rise on a core edge or after one of
+the same widths. Their writes gave:
+
+========================= ===================================================================================
+``core_rst_n`` falls      Write
+========================= ===================================================================================
+before the setup phase    refused with ``apb_pslverr`` high after 0 or 1 wait states, or served as usual once
+                          the register file had seen the core leave its reset. A pulse of up to 9 ns could go
+                          unseen, and the write was then served as usual with ``apb_pslverr`` low after 4 to 6
+                          wait states.
+in the setup phase        served after the reset when a core edge came between the rise and the end of the
+                          first access cycle, seen with widths up to 30 ns, with ``apb_pslverr`` high after 2
+                          wait states, or low at about one phase in five. Otherwise not served, with
+                          ``apb_pslverr`` high after 2 wait states.
+in the first access cycle served after the reset on the same condition, seen with widths up to 16 ns, with
+                          ``apb_pslverr`` low after 3 wait states, or once after 5 where the register file
+                          missed the reset altogether. Otherwise not served, with ``apb_pslverr`` high after 3
+                          wait states.
+once the request is up    not served after the reset, ``apb_pslverr`` high after 3 to 5 wait states. A write
+                          served before the reset was undone, and one whose reset fell at the ``pclk`` edge
+                          that raises ``apb_pready`` could complete with ``apb_pslverr`` low.
+========================= ===================================================================================
+
+Every write completed, none hung or was served twice, and each left
+0x0000_1001 or 0x0000_0801. No write was served after a reset of 40 ns or
+more. The same sweep with STATUS reads gave the same responses, and a read
+answered with ``apb_pslverr`` high was still served by the core, which
+clears SHORT_SYMBOL. A response came as little as 15 ps after the core edge
+that served it, or 3 ps before it, so with such a pulse the read word and
+``access_error`` can change at the ``pclk`` edge that takes them. The sweep
+ran in a scratch copy and is not part of the unit run.
 
 SHORT_SYMBOL mutants
 ~~~~~~~~~~~~~~~~~~~~

@@ -189,7 +189,13 @@ the core raises idle again. A core reset drops both idle levels and raises
 completes with ``apb_pslverr`` and is not served after it. The register file
 learns of a core reset from a synchronized copy of the core's reset, and
 refuses new accesses to core registers while it is low, so an access never
-waits for a core in reset.
+waits for a core in reset. That copy lags by two ``pclk`` cycles, so a
+request can still rise just after the reset falls. The core's request
+synchronizer has no reset, and with ``core_rst_n`` low for the minimum time
+that the interface description gives (section Resets) it shows such a
+request before the core leaves its reset. Idle then stays low until the
+request has fallen, and the request is not served. After a shorter pulse the
+core can leave its reset first and serve the request once.
 
 For an access to CANCELLER or STATUS the register file loads the access
 fields at the transfer's start, or later while an earlier request is still

@@ -16,6 +16,8 @@ module access_copy (
   output logic        apb_pslverr,
   output logic [31:0] read_register,
   output logic [31:0] core_read_word,
+  output logic        core_reset_n,
+  output logic        write_served,
   input  logic        symbol_short,
   input  logic [15:0] symbol_count,
   output logic        adapt_enable,
@@ -23,7 +25,6 @@ module access_copy (
   output logic        access_request
 );
 
-  logic core_reset_n;
   logic apb_reset_n;
   logic access_write;
   logic access_status;
@@ -84,6 +85,7 @@ module access_copy (
   // zero at the port
   assign read_register = u_apb_regs.read_data;
   assign core_read_word = access_read_data;
+  assign write_served = u_config_sync.canceller_write;
 
   ecr_config_sync u_config_sync (
     .clock(core_clock),
@@ -137,6 +139,7 @@ module tb_access_reset;
   localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
   localparam logic [31:0] CANCELLER_OLD = 32'h0000_1001;
   localparam logic [31:0] CANCELLER_WRITTEN = 32'h0000_0801;
+  localparam realtime MINIMUM_RESET = 100.0;
   localparam logic [15:0] COUNT = 16'hB6DB;
   localparam logic [31:0] STATUS_LOW = 32'h0000_003F;
   localparam int SHORT_SYMBOL_BIT = 8;
@@ -157,6 +160,8 @@ module tb_access_reset;
   logic        apb_pslverr [COPIES];
   logic [31:0] read_register [COPIES];
   logic [31:0] core_read_word [COPIES];
+  logic        core_reset_n [COPIES];
+  logic        write_served [COPIES];
   logic        adapt_enable [COPIES];
   logic [4:0]  step_shift [COPIES];
   logic        access_request [COPIES];
@@ -185,6 +190,8 @@ module tb_access_reset;
       .apb_pslverr(apb_pslverr[c]),
       .read_register(read_register[c]),
       .core_read_word(core_read_word[c]),
+      .core_reset_n(core_reset_n[c]),
+      .write_served(write_served[c]),
       .symbol_short(symbol_short),
       .symbol_count(COUNT),
       .adapt_enable(adapt_enable[c]),
@@ -619,6 +626,221 @@ module tb_access_reset;
     check_known(step);
   endtask
 
+  // Each core's request level as it leaves its reset
+  logic released_with_request [COPIES];
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_release
+    always @(posedge core_reset_n[c]) begin
+      released_with_request[c] = access_request[c];
+    end
+  end
+
+  // CANCELLER write whose handshake meets the end of a core reset
+  //
+  // The reset falls at core edge 1 to 4 after access_request rises and lasts
+  // one core cycle, or falls at the pclk edge that raises access_request and
+  // ends at core edge 1 to 3 after it. It ends at a core edge, so the copies'
+  // cores leave it one cycle apart, and every core must leave it with the
+  // request still up. The write must complete with pslverr 1 and leave
+  // CANCELLER at its old or its written value, never a mix, and the core may
+  // load it once at most, which is counted at the falling core edge, where
+  // the serve's one-cycle pulse is stable.
+  //
+  // A pulse that ends before the core's request synchronizer shows the request
+  // is left out. The core then serves the write after the reset, and the
+  // response can come with pslverr 0.
+  task automatic caught_write_trial(input int edges, input bit at_raise);
+    realtime fall_time;
+    realtime rise_time;
+    real fall_edge;
+    int loads [COPIES];
+    int waits [COPIES];
+    bit partial [COPIES];
+    logic raised [COPIES];
+    bit watching;
+    string step;
+    if (at_raise) begin
+      step = $sformatf("core reset at the pclk edge that raises the CANCELLER access_request, ending at core edge %0d",
+                       edges);
+    end else begin
+      step = $sformatf("core reset at core edge %0d after the CANCELLER access_request, one core cycle long", edges);
+    end
+
+    write_all(ADDRESS_CANCELLER, CANCELLER_OLD);
+    for (int c = 0; c < COPIES; c++) begin
+      if (canceller_word(c) !== CANCELLER_OLD) begin
+        fail($sformatf("%s: copy %0d holds CANCELLER 0x%08h before the trial", step, c, canceller_word(c)));
+      end
+      loads[c] = 0;
+      partial[c] = 1'b0;
+      released_with_request[c] = 1'bx;
+    end
+
+    watching = 1'b1;
+    fork
+      begin
+        write_all(ADDRESS_CANCELLER, CANCELLER_WRITTEN);
+        repeat (12) @(posedge core_clock);
+        watching = 1'b0;
+      end
+      begin
+        if (at_raise) begin
+          @(posedge apb_psel[0]);
+          @(posedge pclk);
+          @(negedge pclk);
+          fall_time = $realtime + HALF_PCLK;
+        end else begin
+          @(posedge access_request[0]);
+          for (int k = 1; k < edges; k++) begin
+            @(posedge core_clock);
+          end
+          @(negedge core_clock);
+          fall_time = $realtime + HALF_CORE;
+        end
+        // Count of the core edge at or before the fall, with a margin for
+        // rounding when the fall is on that edge
+        fall_edge = $floor((fall_time - HALF_CORE) / (2.0 * HALF_CORE) + 0.00005);
+        rise_time = HALF_CORE + 2.0 * HALF_CORE * (fall_edge + (at_raise ? edges : 1));
+        // The fall's processes must start before the second call, or Icarus
+        // hands them its arguments.
+        reset_at(fall_time, 1'b1);
+        #0;
+        reset_at(rise_time, 1'b1, 1'b1);
+        #(fall_time - $realtime + 0.5);
+        for (int c = 0; c < COPIES; c++) begin
+          raised[c] = access_request[c];
+        end
+      end
+      while (watching) begin
+        @(negedge core_clock);
+        for (int c = 0; c < COPIES; c++) begin
+          if (write_served[c] === 1'b1 && core_reset_n[c] === 1'b1) begin
+            loads[c]++;
+          end
+        end
+        @(posedge core_clock);
+        #(DRIVE);
+        for (int c = 0; c < COPIES; c++) begin
+          if (!partial[c] && !canceller_allowed(canceller_word(c))) begin
+            partial[c] = 1'b1;
+            fail($sformatf("%s: copy %0d's core holds CANCELLER 0x%08h, neither the old nor the written value", step, c,
+                           canceller_word(c)));
+          end
+        end
+      end
+    join
+    for (int c = 0; c < COPIES; c++) begin
+      if (at_raise && raised[c] !== 1'b1) begin
+        fail($sformatf("%s: copy %0d did not raise access_request at the edge of the fall", step, c));
+      end
+      if (released_with_request[c] !== 1'b1) begin
+        fail($sformatf("%s: copy %0d's core left its reset with access_request %b", step, c, released_with_request[c]));
+      end
+      if (read_error[c] !== 1'b1) begin
+        fail($sformatf("%s: copy %0d completed the write with pslverr %b after %0d wait states", step, c, read_error[c],
+                       wait_states[c]));
+      end
+      if (loads[c] > 1) begin
+        fail($sformatf("%s: copy %0d's core served the write %0d times", step, c, loads[c]));
+      end
+      waits[c] = wait_states[c];
+    end
+
+    read_all(ADDRESS_CANCELLER);
+    for (int c = 0; c < COPIES; c++) begin
+      if (read_error[c] !== 1'b0 || read_data[c] !== canceller_word(c)) begin
+        fail($sformatf("%s: copy %0d read 0x%08h pslverr %b after the reset, the core holds 0x%08h", step, c,
+                       read_data[c], read_error[c], canceller_word(c)));
+      end
+      if (!canceller_allowed(read_data[c])) begin
+        fail($sformatf("%s: copy %0d read CANCELLER 0x%08h, neither the old nor the written value", step, c,
+                       read_data[c]));
+      end
+    end
+    $display("%s: wait states %0d, %0d, %0d, served %0d, %0d, %0d times, CANCELLER 0x%08h, 0x%08h, 0x%08h", step,
+             waits[0], waits[1], waits[2], loads[0], loads[1], loads[2], canceller_word(0), canceller_word(1),
+             canceller_word(2));
+    check_known(step);
+  endtask
+
+  // CANCELLER write under a core reset of the minimum width
+  //
+  // The reset falls at offset ns from the pclk edge that takes the setup
+  // phase, at the latest on the edge that raises access_request, so before
+  // the core can serve the write, and stays low for the 100 ns that the
+  // interface requires. The write must complete with pslverr 1, the request
+  // must be down before any core leaves its reset, and no core may serve it.
+  // A serve is counted at the falling core edge, where its one-cycle pulse is
+  // stable.
+  task automatic minimum_reset_write_trial(input realtime offset);
+    realtime fall_time;
+    int loads [COPIES];
+    int waits [COPIES];
+    logic error [COPIES];
+    bit watching;
+    string step;
+    step = $sformatf("core reset of %0.0f ns from %0.0f ns after the CANCELLER setup edge", MINIMUM_RESET, offset);
+
+    write_all(ADDRESS_CANCELLER, CANCELLER_OLD);
+    repeat (4) @(posedge pclk);
+    for (int c = 0; c < COPIES; c++) begin
+      loads[c] = 0;
+      released_with_request[c] = 1'bx;
+    end
+
+    watching = 1'b1;
+    fork
+      begin
+        write_all(ADDRESS_CANCELLER, CANCELLER_WRITTEN);
+        for (int c = 0; c < COPIES; c++) begin
+          waits[c] = wait_states[c];
+          error[c] = read_error[c];
+        end
+        wait (released_with_request[0] !== 1'bx && released_with_request[2] !== 1'bx);
+        repeat (12) @(posedge core_clock);
+        watching = 1'b0;
+      end
+      begin
+        @(posedge apb_psel[0]);
+        fall_time = $realtime - DRIVE + 2.0 * HALF_PCLK + offset;
+        reset_at(fall_time, 1'b1);
+        #0;
+        reset_at(fall_time + MINIMUM_RESET, 1'b1, 1'b1);
+      end
+      while (watching) begin
+        @(negedge core_clock);
+        for (int c = 0; c < COPIES; c++) begin
+          if (write_served[c] === 1'b1) begin
+            loads[c]++;
+          end
+        end
+      end
+    join
+    for (int c = 0; c < COPIES; c++) begin
+      if (error[c] !== 1'b1) begin
+        fail($sformatf("%s: copy %0d completed the write with pslverr %b after %0d wait states", step, c, error[c],
+                       waits[c]));
+      end
+      if (released_with_request[c] !== 1'b0) begin
+        fail($sformatf("%s: copy %0d's core left its reset with access_request %b", step, c, released_with_request[c]));
+      end
+      if (loads[c] != 0) begin
+        fail($sformatf("%s: copy %0d's core served the write %0d times", step, c, loads[c]));
+      end
+    end
+
+    read_all(ADDRESS_CANCELLER);
+    for (int c = 0; c < COPIES; c++) begin
+      if (read_error[c] !== 1'b0 || read_data[c] !== CANCELLER_OLD) begin
+        fail($sformatf("%s: copy %0d read CANCELLER 0x%08h pslverr %b after the reset, not the reset value", step, c,
+                       read_data[c], read_error[c]));
+      end
+    end
+    $display("%s: pslverr %b, %b, %b after %0d, %0d, %0d wait states", step, error[0], error[1], error[2], waits[0],
+             waits[1], waits[2]);
+    check_known(step);
+  endtask
+
   // STATUS read set up while the register file sees the core in reset
   //
   // The core reset ends at a core edge, so the first and last copies' cores
@@ -735,6 +957,15 @@ module tb_access_reset;
     end
     for (int edges = 1; edges <= 5; edges++) begin
       serve_trial(edges);
+    end
+    for (int edges = 1; edges <= 4; edges++) begin
+      caught_write_trial(edges, 1'b0);
+    end
+    for (int edges = 1; edges <= 3; edges++) begin
+      caught_write_trial(edges, 1'b1);
+    end
+    for (int offset = -10; offset <= 20; offset += 5) begin
+      minimum_reset_write_trial(offset);
     end
     for (int delay = 0; delay <= 2; delay++) begin
       for (int edges = 1; edges <= 5; edges++) begin

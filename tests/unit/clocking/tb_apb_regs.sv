@@ -377,7 +377,7 @@ module tb_apb_regs;
 
     // STATUS snapshot, with symbol_count frozen by a core reset
     core_rst_n = 1'b0;
-    #50;
+    #100;
     history_complete = 1'b1;
     framed = 1'b1;
     pilot_phase = 2'd3;
