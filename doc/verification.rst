@@ -967,6 +967,14 @@ CANCELLER 0x00001801 pslverr 0 after the reset, not the reset value``. The
 serve again copy passes them, since after a reset of this width the request
 has fallen before the core leaves its reset.
 
+The bench runs the core at the ``osc_a`` period only. For ``osc_b`` the
+minimum rests on a count. The register file can raise a request up to three
+``pclk`` edges after the fall, 60 ns when its synchronizer resolves late, and
+the core's request synchronizer shows it within three core edges, 31.3 ns at
+96 MHz. That is 91.3 ns, and the core leaves its reset no earlier than one
+core period after ``core_rst_n`` rises, so after 100 ns of reset the core
+always sees the request first.
+
 The caught and raised trials use resets of one to three core cycles, below
 that minimum, where the outcome still holds because the request was up when
 the reset fell. Shorter pulses that fall before the request rises are not
