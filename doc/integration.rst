@@ -275,7 +275,9 @@ so in the functional modes they only carry a bound of one core period from
 the port to every register. In shift the tester holds both resets
 inactive. The chip's reset control must hold ``core_rst_n`` low for the
 minimum time that the interface description gives in section Resets, or an
-APB access made as the reset falls can be served after it.
+APB access made as the reset falls can be served after it. ``apb_presetn``
+has a minimum width of its own there, and it must reset the system
+controller's APB master as well, so that a transfer cut by it is dropped.
 
 Scan
 ----

@@ -241,15 +241,18 @@ Reset            Effect
                  and STATUS complete with ``apb_pslverr`` high. BUSY reads 1 and a BANDWIDTH write
                  completes with ``apb_pslverr`` high. The clock selection stays.
 ``apb_presetn``  The register file returns to its reset values and ``apb_pready`` is low. The core keeps
-                 running on its last configuration (CANCELLER keeps its value), SHORT_SYMBOL keeps its
-                 value and the clock switch keeps its selection.
+                 running on its last configuration. CANCELLER and SHORT_SYMBOL keep their values, apart
+                 from an access already passed to the core (see below), and the clock switch keeps its
+                 selection.
 both             The clock selection returns to ``osc_a`` through the switch's normal handshake, so the
                  core clock stops for a few cycles and restarts on ``osc_a`` with no short pulse.
 ================ ===========================================================================================
 
 Both resets assert asynchronously and are released through a synchronizer in
 their own domain. ``core_rst_n`` must stay low for at least 100 ns each time
-it is asserted. The core domain leaves its reset on the second core clock
+it is asserted. ``apb_presetn`` must stay low for at least one ``pclk``
+period, and it must reset the APB master as well, so that the master drops
+``apb_psel`` while it is low. The core domain leaves its reset on the second core clock
 edge after ``core_rst_n`` rises, and the register file sees this two to three
 ``pclk`` cycles later. Between the fall of ``core_rst_n`` and that moment,
 an access to CANCELLER or STATUS completes with ``apb_pslverr`` high, after
@@ -284,7 +287,10 @@ effect and a STATUS read clears SHORT_SYMBOL without delivering it. If the
 reset comes before, the access has no effect. An access to CANCELLER or
 STATUS set up after the reset waits until the cut access has been served
 and the handshake is idle again, up to about eight ``pclk`` cycles from the
-fall of ``apb_presetn``, and then takes its usual wait states.
+fall of ``apb_presetn``, and then takes its usual wait states. A master that
+kept its transfer selected through the reset would have it taken as a new
+transfer in its access phase and answered, and an access already passed to
+the core would then be served twice.
 
 At power-up both resets must be asserted while ``osc_a_clk``, ``osc_b_clk``
 and ``pclk`` run for at least 100 ns, so that the clock switch settles on

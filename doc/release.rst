@@ -99,7 +99,9 @@ Known limitations
   section Resets). After a shorter pulse an APB access to CANCELLER or
   STATUS made as it falls can be served after the reset, while the transfer
   completes with ``apb_pslverr`` high or low, and a read's word can change
-  in the ``pclk`` cycle that takes it.
+  in the ``pclk`` cycle that takes it. ``apb_presetn`` must stay low for a
+  ``pclk`` period and reset the APB master too, or a transfer that the
+  master keeps through it is answered and can be served twice.
 * ``osc_a_clk`` must keep its duty cycle within the window given in the
   integration notes, section Oscillator duty cycle.
 * The limitations of release 1.1 below still hold where they concern the

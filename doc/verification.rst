@@ -831,6 +831,10 @@ CANCELLER write raised            core reset at the ``pclk`` edge that raises ``
                                   core edge 1, 2 or 3 after it
 CANCELLER write, minimum reset    core reset of 100 ns falling 10 ns before to 20 ns after the edge that takes
                                   the setup phase, in steps of 5 ns
+Access cut by a short APB reset   APB reset of 1 ns at the edge that takes the setup phase or raises
+                                  ``access_request``, at core edge 1 or 3 after the request, or at the ``pclk``
+                                  edge that raises ``apb_pready``, for a CANCELLER write and for a STATUS read
+                                  with SHORT_SYMBOL set
 ================================= ============================================================================
 
 A cut CANCELLER write must leave 0x0000_1001 or 0x0000_0801, and a read
@@ -1020,6 +1024,126 @@ clears SHORT_SYMBOL. A response came as little as 15 ps after the core edge
 that served it, or 3 ps before it, so with such a pulse the read word and
 ``access_error`` can change at the ``pclk`` edge that takes them. The sweep
 ran in a scratch copy and is not part of the unit run.
+
+The interface description asks for ``apb_presetn`` low for at least one
+``pclk`` period, with the APB master reset by it as well (section Resets),
+and the cut trials above hold it low for several ``pclk`` cycles. The
+short-pulse trials hold it low for 1 ns, below that minimum, which is the
+hardest case for the register file, whose own reset needs far less. The register file then leaves its reset within
+two ``pclk`` cycles of the fall, while a request that was already up may
+still wait for the core or for the handshake to return to idle, so the next
+access meets that request. The master drops the cut transfer at the fall, as
+one with an asynchronous reset does, and sets up the next access in the
+first ``pclk`` cycle after the pulse, a CANCELLER read after the write and a
+STATUS read after the read. The other trials still drop a cut transfer at
+the next falling ``pclk`` edge, since the outcomes recorded here for them
+rest on that timing. Each short-pulse trial starts at a ``pclk`` edge that
+puts the first core edge after the request 2 to 7 ns behind it, so that the
+core serves a request raised at the fall after the edge that takes the next
+setup phase.
+
+A request that had risen by the fall must be served once and one that had
+not must not be served, and a fall on the edge that takes the setup phase
+must find no request risen. ``apb_pready`` must stay low from the fall to
+the next setup phase. CANCELLER must then hold 0x0000_0801 if the write's
+request had risen and 0x0000_1001 if not, and the next access must complete
+with ``apb_pslverr`` low and the matching word, SHORT_SYMBOL 0 after a read
+that the core served and 1 after one that it did not. Its request must rise
+within eight ``pclk`` cycles of the fall, or within three cycles of its
+setup phase if that is later, and it must complete 4 or 5 ``pclk`` cycles
+after its request, as usual. On the RTL no copy served an access cut at the
+setup edge, and every copy served once an access cut at a core edge or at
+the edge that raises ``apb_pready``. At the edge that raises the request the
+first copy, whose reset falls 1 ps before it, did not raise the request, and
+the other two raised and served it. The next access took 7 wait states where
+no cut request was left and 8 to 11 where it waited for one.
+
+Four broken copies of the register file were run through the unit run script
+with ``RTL_DIR``. In the first the access fields load while a request is up,
+in the second ``access_owned`` clears only with both resets, in the third
+the request rises with the fields at the start of the transfer, and in the
+fourth ``apb_pready`` clears only with both resets. Besides the three Icarus
+switch runs, the first two failed only the short-pulse trials. The first
+failed the write cut at the edge that raises the request, with 6 errors,
+where the next read's fields reach the core before it serves the write. The
+second failed the write and the read cut at that edge and at core edges 1
+and 3, with 40 errors, the next access taking the cut access's response. The
+third failed the two trials cut at the setup edge with 9 errors, and the
+minimum-width and refused trials with 6 more. The fourth failed the two
+trials cut at the edge that raises ``apb_pready`` with 4 errors, and the
+register file's bench in both simulators. Every check of the short-pulse
+trials failed on at least one copy.
+
+=============== ============================================================================================
+Copy            First failing line of the short-pulse trials
+=============== ============================================================================================
+fields loading  ``APB reset of 1 ns at the pclk edge that raises access_request of a CANCELLER write: copy 1's
+                core served 0 CANCELLER writes, the request had risen by the fall``
+access owned    ``APB reset of 1 ns at the pclk edge that raises access_request of a CANCELLER write: copy 1's
+                next access read 0x00001001 pslverr 0, expected 0x00000801``
+early request   ``APB reset of 1 ns at the pclk edge that takes the setup phase of a CANCELLER write: copy 0's
+                core served 1 CANCELLER writes, the request had not risen by the fall``
+ready kept      ``APB reset of 1 ns at the pclk edge that raises apb_pready of a CANCELLER write: copy 1 had
+                apb_pready high after the fall, before the next setup phase``
+=============== ============================================================================================
+
+The fields copy fails only through the starting phase. A scratch copy of the
+bench that ran the short-pulse trials alone without it passed this copy,
+since there the core served the write before the next read's fields arrived,
+and the probe below caught it at four of its five core phases. A copy whose
+``core_wait`` survives an APB reset passes every trial of the bench, since
+each cut is followed by an access whose fields replace those of the cut one.
+
+A probe in a scratch copy of the bench pulsed ``apb_presetn`` low for 0.3,
+1, 5, 10, 15, 20, 30, 40, 60 and 100 ns across the same write and read. The
+fall moved in steps of 1.3 ns from 30 ns before to 169 ns after the edge
+that takes the setup phase, past the response, with the core phase in each
+of five bins 1.8 ns wide. More trials put the fall on each ``pclk`` edge and
+core edge of that span, or the rise on the first or second ``pclk`` edge
+after the fall. The master dropped the cut transfer at the fall or at the
+next falling ``pclk`` edge, and set up the next access at its first chance
+after the pulse or one ``pclk`` cycle later, 89,680 trials of three copies
+in all. They gave:
+
+==================================== ======================================================================
+``apb_presetn`` falls                Transfer and core
+==================================== ======================================================================
+before the setup phase               completed as usual after 5 to 7 wait states and served once if the
+                                     pulse had ended when the master set up the transfer, and not set up if
+                                     it had not
+in the setup or first access cycle   cut without a response and not served. CANCELLER kept 0x0000_1001 and
+                                     the next read returned SHORT_SYMBOL 1.
+from the request to the response     cut without a response and served once and whole, a response already
+                                     raised being withdrawn. CANCELLER held 0x0000_0801 and the next read
+                                     returned SHORT_SYMBOL 0.
+after the response                   completed as usual after 4 or 5 wait states
+==================================== ======================================================================
+
+Every next access completed with ``apb_pslverr`` low and the whole word,
+after 4 to 7 wait states, or up to 11 where it waited for a cut request. Its
+request rose at most 160 ns after the fall when it waited, and every next
+access completed 4 or 5 ``pclk`` cycles after its request. Nothing hung, no
+access was served twice and CANCELLER never held another value. So at every
+width the outcomes are those the interface description allows, so the
+minimum is there for the master and for the reset flops' own pulse width,
+not for the register file's logic.
+
+Two cases outside the trials break the description's outcomes, and the
+minimum with the master's reset excludes both. A master that keeps its
+transfer through the pulse gets an answer, since the register file
+takes the transfer, still selected, as one that starts in its access phase.
+In 15,400 probe trials of that kind every transfer met by the pulse
+completed with ``apb_pslverr`` low. Most of those whose request had been up
+were served twice, and 3,309 of 3,696 such reads returned SHORT_SYMBOL 0
+after the first serve had cleared it. A pulse that the register file misses
+while the master drops its transfer leaves the register file waiting for the
+cut access, and the next access takes its response without being served. In
+15,400 probe trials of that kind 7,388 went wrong, a CANCELLER read
+returning the write's response 0x0000_1001 while the core held 0x0000_0801.
+For the register file to see a pulse, its reset synchronizer's scan flops
+need 0.08 to 0.18 ns at a sharp input edge in the fast, typical and slow
+libraries, and up to 4.14 ns at the slowest transition that they list. The
+probe ran at the ``osc_a`` period only and is not part of the unit run.
 
 SHORT_SYMBOL mutants
 ~~~~~~~~~~~~~~~~~~~~

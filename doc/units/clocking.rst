@@ -199,8 +199,11 @@ core can leave its reset first and serve the request once.
 
 For an access to CANCELLER or STATUS the register file loads the access
 fields at the transfer's start, or later while an earlier request is still
-up, and raises ``access_request`` at least one ``pclk`` cycle after. The
-request and the fields clear only with both resets. ``access_owned``, on the
+up, and raises ``access_request`` at least one ``pclk`` cycle after. During
+its own APB reset it also loads them in every cycle in which ``apb_psel`` is
+high and no request is up, since a transfer counts as starting then, but it
+raises no request until the reset has released. The request and the fields
+clear only with both resets. ``access_owned``, on the
 APB reset, marks the request raised by the access now waiting, and only that
 request's response completes a transfer, so a new access waits for a request
 that an APB reset left behind. On the way back the register file loads the

@@ -158,7 +158,9 @@ reset. A read cut by a core reset thus completes with its whole word and
 
 An APB reset alone leaves ``access_request`` and the access fields as they
 are. The fields change only while the request is low, so the core sees a
-request with whole fields or none. A request left by the reset is served once
+request with whole fields or none. This holds through the register file's
+own APB reset, in which the fields load whenever ``apb_psel`` is high and no
+request is up. A request left by the reset is served once
 and then falls, and a new access waits for it. So a CANCELLER write cut by an
 APB reset takes effect whole if its request had been raised, or not at all,
 and a cut STATUS read whose request had been raised clears SHORT_SYMBOL

@@ -18,6 +18,8 @@ module access_copy (
   output logic [31:0] core_read_word,
   output logic        core_reset_n,
   output logic        write_served,
+  output logic        read_served,
+  output logic        response_due,
   input  logic        symbol_short,
   input  logic [15:0] symbol_count,
   output logic        adapt_enable,
@@ -86,6 +88,8 @@ module access_copy (
   assign read_register = u_apb_regs.read_data;
   assign core_read_word = access_read_data;
   assign write_served = u_config_sync.canceller_write;
+  assign read_served = u_config_sync.status_read;
+  assign response_due = u_apb_regs.respond;
 
   ecr_config_sync u_config_sync (
     .clock(core_clock),
@@ -140,6 +144,7 @@ module tb_access_reset;
   localparam logic [31:0] CANCELLER_OLD = 32'h0000_1001;
   localparam logic [31:0] CANCELLER_WRITTEN = 32'h0000_0801;
   localparam realtime MINIMUM_RESET = 100.0;
+  localparam realtime SHORT_APB_RESET = 1.0;
   localparam logic [15:0] COUNT = 16'hB6DB;
   localparam logic [31:0] STATUS_LOW = 32'h0000_003F;
   localparam int SHORT_SYMBOL_BIT = 8;
@@ -162,6 +167,8 @@ module tb_access_reset;
   logic [31:0] core_read_word [COPIES];
   logic        core_reset_n [COPIES];
   logic        write_served [COPIES];
+  logic        read_served [COPIES];
+  logic        response_due [COPIES];
   logic        adapt_enable [COPIES];
   logic [4:0]  step_shift [COPIES];
   logic        access_request [COPIES];
@@ -170,6 +177,8 @@ module tb_access_reset;
   logic        read_error [COPIES];
   int          wait_states [COPIES];
   bit          transfer_cut [COPIES];
+  bit          apb_reset_fell [COPIES];
+  bit          end_at_reset_fall = 1'b0;
   logic [5:0]  loaded_canceller [COPIES];
   logic [33:0] loaded_response [COPIES];
   int          errors = 0;
@@ -192,12 +201,18 @@ module tb_access_reset;
       .core_read_word(core_read_word[c]),
       .core_reset_n(core_reset_n[c]),
       .write_served(write_served[c]),
+      .read_served(read_served[c]),
+      .response_due(response_due[c]),
       .symbol_short(symbol_short),
       .symbol_count(COUNT),
       .adapt_enable(adapt_enable[c]),
       .step_shift(step_shift[c]),
       .access_request(access_request[c])
     );
+
+    always @(negedge apb_presetn[c]) begin
+      apb_reset_fell[c] = 1'b1;
+    end
   end
 
   initial forever #(HALF_CORE) core_clock = ~core_clock;
@@ -223,7 +238,12 @@ module tb_access_reset;
 
   // APB master of one copy. Inputs change 1 ns after a pclk edge, and the
   // response is read at the falling edge before the completing one. A
-  // transfer is dropped when its copy's APB reset cuts it.
+  // transfer is dropped when its copy's APB reset cuts it, at the next falling
+  // pclk edge even if the pulse has ended by then. With end_at_reset_fall set
+  // it is dropped at the fall, or as its access phase begins if the reset fell
+  // in its setup phase, as a master whose own reset is asynchronous drops it.
+  // The trials with long resets keep the falling edge, since their recorded
+  // outcomes rest on that timing.
   task automatic apb_transfer(input int c, input bit write, input logic [11:0] address, input logic [31:0] data,
                               input bit aligned = 1'b0);
     int waits;
@@ -237,13 +257,18 @@ module tb_access_reset;
     apb_paddr[c] = address;
     apb_pwdata[c] = data;
     transfer_cut[c] = 1'b0;
+    apb_reset_fell[c] = 1'b0;
     @(posedge pclk);
     #(DRIVE);
     apb_penable[c] = 1'b1;
     waits = 0;
     forever begin
-      @(negedge pclk);
-      if (!apb_presetn[c]) begin
+      if (!end_at_reset_fall) begin
+        @(negedge pclk);
+      end else if (!apb_reset_fell[c]) begin
+        @(negedge pclk or negedge apb_presetn[c]);
+      end
+      if (!apb_presetn[c] || apb_reset_fell[c]) begin
         transfer_cut[c] = 1'b1;
         break;
       end
@@ -923,6 +948,203 @@ module tb_access_reset;
     check_known(step);
   endtask
 
+  // Register access cut by a short APB reset
+  //
+  // apb_presetn is low for 1 ns, far less than a pclk period, from the pclk
+  // edge that takes the setup phase, the one that raises access_request, core
+  // edge 1 or 3 after the request, or the pclk edge that raises apb_pready.
+  // The transfer ends without a response. If the request had risen by the
+  // fall, the core serves the access once and whole, so a write of
+  // 0x0000_0801 over 0x0000_1001 takes effect and a read clears SHORT_SYMBOL
+  // without delivering it. Otherwise the access has no effect.
+  //
+  // The master ends the cut transfer at the fall and sets up the next access
+  // in the first pclk cycle after the pulse, while the register file is still
+  // in its reset and the cut request may not have been served. The next
+  // access's request rises once the cut one has been served and the handshake
+  // is idle, within eight pclk cycles of the fall, or two or three cycles
+  // after its setup phase if that is later, and the access completes 4 or 5
+  // pclk cycles after its request with the whole word.
+  realtime request_rise [COPIES];
+  realtime cut_request_rise [COPIES];
+  realtime pclk_rise = 0.0;
+  bit      watching_cut_request = 1'b0;
+
+  always @(posedge pclk) begin
+    pclk_rise = $realtime;
+  end
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_request_rise
+    always @(posedge access_request[c]) begin
+      request_rise[c] = $realtime;
+      if (watching_cut_request && cut_request_rise[c] < 0.0) begin
+        cut_request_rise[c] = $realtime;
+      end
+    end
+  end
+
+  task automatic short_apb_reset_trial(input bit status, input int where);
+    realtime fall_time;
+    realtime setup_edge;
+    realtime latest_request;
+    realtime completion;
+    realtime core_gap;
+    logic [31:0] expected;
+    bit passed [COPIES];
+    int serves [COPIES];
+    bit answered [COPIES];
+    bit watching;
+    string place;
+    string step;
+    string served;
+    string raised;
+    case (where)
+      0: place = "the pclk edge that takes the setup phase";
+      1: place = "the pclk edge that raises access_request";
+      2: place = "core edge 1 after access_request";
+      3: place = "core edge 3 after access_request";
+      default: place = "the pclk edge that raises apb_pready";
+    endcase
+    if (status) begin
+      step = $sformatf("APB reset of %0.0f ns at %s of a STATUS read", SHORT_APB_RESET, place);
+      served = "STATUS reads with the next one";
+    end else begin
+      step = $sformatf("APB reset of %0.0f ns at %s of a CANCELLER write", SHORT_APB_RESET, place);
+      served = "CANCELLER writes";
+    end
+
+    if (status) begin
+      pulse_short_symbol();
+    end else begin
+      write_all(ADDRESS_CANCELLER, CANCELLER_OLD);
+    end
+    repeat (4) @(posedge pclk);
+    for (int c = 0; c < COPIES; c++) begin
+      serves[c] = 0;
+      answered[c] = 1'b0;
+      cut_request_rise[c] = -1.0;
+    end
+    // The first core edge after the request comes 2 to 7 ns after it, so that
+    // the core serves the request after the pclk edge that takes the next
+    // access's setup phase.
+    do begin
+      @(posedge pclk);
+      core_gap = HALF_CORE + 2.0 * HALF_CORE * $ceil(($realtime + 4.0 * HALF_PCLK - HALF_CORE) / (2.0 * HALF_CORE)) -
+                 ($realtime + 4.0 * HALF_PCLK);
+    end while (core_gap < 2.0 || core_gap > 7.0);
+    #(DRIVE);
+
+    watching = 1'b1;
+    setup_edge = 1.0e9;
+    end_at_reset_fall = 1'b1;
+    watching_cut_request = 1'b1;
+    fork
+      begin
+        if (status) begin
+          read_all(ADDRESS_STATUS, 1'b1);
+        end else begin
+          write_all(ADDRESS_CANCELLER, CANCELLER_WRITTEN, 1'b1);
+        end
+        watching_cut_request = 1'b0;
+        if ($realtime < fall_time + SHORT_APB_RESET) begin
+          #(fall_time + SHORT_APB_RESET - $realtime);
+        end
+        if ($realtime > pclk_rise + DRIVE) begin
+          @(posedge pclk);
+          #(DRIVE);
+        end else begin
+          #(pclk_rise + DRIVE - $realtime);
+        end
+        setup_edge = $realtime - DRIVE + 2.0 * HALF_PCLK;
+        read_all(status ? ADDRESS_STATUS : ADDRESS_CANCELLER, 1'b1);
+        repeat (12) @(posedge core_clock);
+        watching = 1'b0;
+      end
+      begin
+        if (where <= 1) begin
+          @(posedge apb_psel[0]);
+          fall_time = $realtime - DRIVE + 2.0 * HALF_PCLK * (where + 1);
+        end else if (where <= 3) begin
+          @(posedge access_request[0]);
+          for (int k = 1; k < 2 * where - 3; k++) begin
+            @(posedge core_clock);
+          end
+          @(negedge core_clock);
+          fall_time = $realtime + HALF_CORE;
+        end else begin
+          @(posedge access_request[0]);
+          do begin
+            @(negedge pclk);
+          end while (response_due[0] !== 1'b1);
+          fall_time = $realtime + HALF_PCLK;
+        end
+        reset_at(fall_time, 1'b0);
+        #0;
+        reset_at(fall_time + SHORT_APB_RESET, 1'b0, 1'b1);
+        #(fall_time - $realtime + 0.5);
+        forever begin
+          for (int c = 0; c < COPIES; c++) begin
+            if (apb_pready[c] !== 1'b0) begin
+              answered[c] = 1'b1;
+            end
+          end
+          @(negedge pclk);
+          if ($realtime > setup_edge) begin
+            break;
+          end
+        end
+      end
+      while (watching) begin
+        @(negedge core_clock);
+        for (int c = 0; c < COPIES; c++) begin
+          if ((status ? read_served[c] : write_served[c]) === 1'b1) begin
+            serves[c]++;
+          end
+        end
+      end
+    join
+    end_at_reset_fall = 1'b0;
+
+    for (int c = 0; c < COPIES; c++) begin
+      passed[c] = cut_request_rise[c] >= 0.0 && cut_request_rise[c] <= fall_time + SKEW * (c - 1);
+      raised = passed[c] ? "had risen" : "had not risen";
+      if (where == 0 && passed[c]) begin
+        fail($sformatf("%s: copy %0d raised access_request by the fall", step, c));
+      end
+      if (answered[c]) begin
+        fail($sformatf("%s: copy %0d had apb_pready high after the fall, before the next setup phase", step, c));
+      end
+      if (serves[c] != int'(passed[c]) + int'(status)) begin
+        fail($sformatf("%s: copy %0d's core served %0d %s, the request %s by the fall", step, c, serves[c], served,
+                       raised));
+      end
+      if (!status && canceller_word(c) !== (passed[c] ? CANCELLER_WRITTEN : CANCELLER_OLD)) begin
+        fail($sformatf("%s: copy %0d holds CANCELLER 0x%08h, the request %s by the fall", step, c, canceller_word(c),
+                       raised));
+      end
+      expected = status ? status_word(!passed[c]) : (passed[c] ? CANCELLER_WRITTEN : CANCELLER_OLD);
+      if (read_error[c] !== 1'b0 || read_data[c] !== expected) begin
+        fail($sformatf("%s: copy %0d's next access read 0x%08h pslverr %b, expected 0x%08h", step, c, read_data[c],
+                       read_error[c], expected));
+      end
+      latest_request = fall_time + 16.0 * HALF_PCLK;
+      if (setup_edge + 6.0 * HALF_PCLK > latest_request) begin
+        latest_request = setup_edge + 6.0 * HALF_PCLK;
+      end
+      completion = setup_edge + 2.0 * HALF_PCLK * (wait_states[c] + 1) - request_rise[c];
+      if (request_rise[c] < setup_edge || request_rise[c] > latest_request + 0.01 ||
+          completion < 8.0 * HALF_PCLK - 0.01 || completion > 10.0 * HALF_PCLK + 0.01) begin
+        fail($sformatf("%s: copy %0d's next access raised its request %0.3f ns after the fall and completed %0.3f ns later",
+                       step, c, request_rise[c] - fall_time, completion));
+      end
+    end
+    $display("%s: served %0d, %0d, %0d times, next access set up %0.0f ns after the pulse, %0d, %0d, %0d wait states",
+             step, serves[0] - int'(status), serves[1] - int'(status), serves[2] - int'(status),
+             setup_edge - 2.0 * HALF_PCLK + DRIVE - fall_time - SHORT_APB_RESET, wait_states[0], wait_states[1],
+             wait_states[2]);
+    check_known(step);
+  endtask
+
   initial begin
     for (int c = 0; c < COPIES; c++) begin
       core_rst_n[c] = 1'b1;
@@ -970,6 +1192,11 @@ module tb_access_reset;
     for (int delay = 0; delay <= 2; delay++) begin
       for (int edges = 1; edges <= 5; edges++) begin
         refused_trial(edges, delay);
+      end
+    end
+    for (int status = 0; status <= 1; status++) begin
+      for (int where = 0; where <= 4; where++) begin
+        short_apb_reset_trial(status, where);
       end
     end
 
