@@ -835,6 +835,8 @@ Access cut by a short APB reset   APB reset of 1 ns at the edge that takes the s
                                   ``access_request``, at core edge 1 or 3 after the request, or at the ``pclk``
                                   edge that raises ``apb_pready``, for a CANCELLER write and for a STATUS read
                                   with SHORT_SYMBOL set
+Idle bus after a cut access       APB reset of one ``pclk`` period at the edge that takes a CANCELLER write's
+                                  setup phase, then 20 idle ``pclk`` cycles with the write's address and data
 ================================= ============================================================================
 
 A cut CANCELLER write must leave 0x0000_1001 or 0x0000_0801, and a read
@@ -1090,9 +1092,18 @@ ready kept      ``APB reset of 1 ns at the pclk edge that raises apb_pready of a
 The fields copy fails only through the starting phase. A scratch copy of the
 bench that ran the short-pulse trials alone without it passed this copy,
 since there the core served the write before the next read's fields arrived,
-and the probe below caught it at four of its five core phases. A copy whose
-``core_wait`` survives an APB reset passes every trial of the bench, since
-each cut is followed by an access whose fields replace those of the cut one.
+and the probe below caught it at four of its five core phases.
+
+A copy whose ``core_wait`` survives an APB reset passes all the trials
+above, since each cut is followed by an access whose fields replace those of
+the cut one. The idle bus trial leaves the bus idle after the cut instead,
+with the write's address and data still driven. In it no request may rise,
+``apb_pready`` must stay low, the core must serve nothing and CANCELLER must
+read back 0x0000_1001. It passes on the RTL. On that copy it failed with
+``APB reset of one pclk period at the setup edge of a CANCELLER write, with
+the bus idle after it: copy 1 raised access_request``, with 8 errors in the
+second and third copies, whose register files had taken the setup phase,
+and nothing else in the bench failed.
 
 A probe in a scratch copy of the bench pulsed ``apb_presetn`` low for 0.3,
 1, 5, 10, 15, 20, 30, 40, 60 and 100 ns across the same write and read. The

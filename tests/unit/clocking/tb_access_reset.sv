@@ -866,6 +866,77 @@ module tb_access_reset;
     check_known(step);
   endtask
 
+  // Idle bus after an access cut in its setup phase
+  //
+  // An APB reset of one pclk period falls on the edge that takes a CANCELLER
+  // write's setup phase, and the master then leaves the bus idle with the
+  // write's address and data still driven. The cut access must leave nothing
+  // behind, so no request rises, apb_pready stays low, the core serves
+  // nothing and CANCELLER keeps its value.
+  bit idle_watch = 1'b0;
+  bit idle_raised [COPIES];
+  bit idle_answered [COPIES];
+  int idle_serves [COPIES];
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_idle_watch
+    always @(posedge access_request[c]) begin
+      if (idle_watch) idle_raised[c] = 1'b1;
+    end
+    always @(posedge apb_pready[c]) begin
+      if (idle_watch) idle_answered[c] = 1'b1;
+    end
+    always @(negedge core_clock) begin
+      if (idle_watch && write_served[c] === 1'b1) idle_serves[c]++;
+    end
+  end
+
+  task automatic idle_after_cut_trial();
+    realtime fall_time;
+    string step;
+    step = "APB reset of one pclk period at the setup edge of a CANCELLER write, with the bus idle after it";
+
+    write_all(ADDRESS_CANCELLER, CANCELLER_OLD);
+    repeat (4) @(posedge pclk);
+    for (int c = 0; c < COPIES; c++) begin
+      idle_raised[c] = 1'b0;
+      idle_answered[c] = 1'b0;
+      idle_serves[c] = 0;
+    end
+
+    end_at_reset_fall = 1'b1;
+    fork
+      write_all(ADDRESS_CANCELLER, CANCELLER_WRITTEN);
+      begin
+        @(posedge apb_psel[0]);
+        fall_time = $realtime - DRIVE + 2.0 * HALF_PCLK;
+        reset_at(fall_time, 1'b0);
+        #0;
+        reset_at(fall_time + 2.0 * HALF_PCLK, 1'b0, 1'b1);
+        #(fall_time - $realtime + 0.5);
+        idle_watch = 1'b1;
+      end
+    join
+    repeat (20) @(posedge pclk);
+    idle_watch = 1'b0;
+    end_at_reset_fall = 1'b0;
+
+    for (int c = 0; c < COPIES; c++) begin
+      if (idle_raised[c]) fail($sformatf("%s: copy %0d raised access_request", step, c));
+      if (idle_answered[c]) fail($sformatf("%s: copy %0d raised apb_pready with no transfer", step, c));
+      if (idle_serves[c] != 0) fail($sformatf("%s: copy %0d's core served %0d writes", step, c, idle_serves[c]));
+    end
+    read_all(ADDRESS_CANCELLER);
+    for (int c = 0; c < COPIES; c++) begin
+      if (read_error[c] !== 1'b0 || read_data[c] !== CANCELLER_OLD) begin
+        fail($sformatf("%s: copy %0d read CANCELLER 0x%08h pslverr %b, expected 0x%08h", step, c, read_data[c],
+                       read_error[c], CANCELLER_OLD));
+      end
+    end
+    $display("%s: no request, no response, CANCELLER 0x%08h, 0x%08h, 0x%08h", step, read_data[0], read_data[1],
+             read_data[2]);
+    check_known(step);
+  endtask
+
   // STATUS read set up while the register file sees the core in reset
   //
   // The core reset ends at a core edge, so the first and last copies' cores
@@ -1189,6 +1260,7 @@ module tb_access_reset;
     for (int offset = -10; offset <= 20; offset += 5) begin
       minimum_reset_write_trial(offset);
     end
+    idle_after_cut_trial();
     for (int delay = 0; delay <= 2; delay++) begin
       for (int edges = 1; edges <= 5; edges++) begin
         refused_trial(edges, delay);

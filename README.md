@@ -83,7 +83,6 @@ Open, with no sign-off item behind them (see [Haboob-ECR releases](doc/release.r
 - The reference model does not frame short or merged symbols or starts that the framer ignores, so the bench checks those symbols by their timing, their guard and their MER, and the symbols before them bit for bit.
 - With no symbol in progress, a start ignored for a full playout queue loses its symbol's samples, and nothing is stored or counted.
 - `core_rst_n` must stay low for at least 100 ns. After a shorter pulse an APB access to CANCELLER or STATUS made as it falls can be served after the reset, while the transfer completes with `apb_pslverr` high or low. `apb_presetn` must stay low for one `pclk` period and reset the APB master too (interface description, section Resets).
-- The access-reset bench would pass a register file whose `core_wait` survives an APB reset, since every cut access is followed by another that replaces its fields.
 - The SHORT_SYMBOL mutant script's mutants 3 and 12 are caught only by the framer's unit bench, and `both_resets` ends at 5.86 ms of its 6 ms simulated-time limit.
 - The clocking unit benches' run script reports its three Icarus switch runs as failed, since it still expects both switch enables unknown at power-up.
 - The bench's two oscillator processes repeat each other.
