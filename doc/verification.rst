@@ -973,8 +973,11 @@ CANCELLER 0x00001801 pslverr 0 after the reset, not the reset value``. The
 serve again copy passes them, since after a reset of this width the request
 has fallen before the core leaves its reset.
 
-The bench runs the core at the ``osc_a`` period only. For ``osc_b`` the
-minimum rests on a count. The register file can raise a request up to three
+The run script runs the bench twice, with the core at the ``osc_a`` period
+and at the ``osc_b`` period, and every trial above passes at both. At the
+``osc_b`` period a raised trial ending at core edge 3 would end after the
+request had fallen, so that run stops at edge 2. The minimum also follows
+from a count. The register file can raise a request up to three
 ``pclk`` edges after the fall, 60 ns when its synchronizer resolves late, and
 the core's request synchronizer shows it within three core edges, 31.3 ns at
 96 MHz. That is 91.3 ns, and the core leaves its reset no earlier than one

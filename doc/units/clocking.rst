@@ -316,18 +316,19 @@ Bench               Checks
 ``tb_access_reset`` each reset alone at the edge that serves or answers an access, and a core reset that
                     ends just before or after a read is set up, in three copies whose reset falls or
                     rises 1 ps before, at and 1 ps after that edge, with every mix of their flops taken
-                    as a possible outcome (Icarus)
+                    as a possible outcome, at the ``osc_a`` and the ``osc_b`` period (Icarus)
 ``tb_sram``         read data in cycle *t* + 2 and held until the next read, bit masks, random traffic
 =================== ====================================================================================
 
-Every bench passes in all twelve runs, but the run script still reports the
+Every bench passes in all thirteen runs, but the run script still reports the
 three Icarus switch runs as failed. It expects both enables unknown at
 power-up, and ``enable_b_q`` now starts at 0, since both resets clear the
 switch's B side. That check is a known miss of the script. Each bench was seen to fail on a broken copy of the RTL: a
 B side that did not wait for the A side (short low phases), a register file
 that never refused an access in core reset (transfers hung), a core read
-word whose gate opened in reset and a register file that kept a refused
-access (the access-reset bench), and an SRAM wrapper without its read
+word whose gate opened in reset, a register file that kept a refused
+access and one whose ``core_wait`` survived an APB reset (the access-reset
+bench), and an SRAM wrapper without its read
 register (data one cycle early). The benches use
 zero-delay cell models. Rise and fall delays, and the 4.5 ns check with delays
 annotated at each corner, belong to the netlist switch test and the flow's

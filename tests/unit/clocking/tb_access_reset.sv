@@ -132,10 +132,11 @@ endmodule
 // output that the copies load differently at that edge may come from any
 // copy. The bench takes every such mix as a possible outcome and requires
 // each to be allowed. Flops inside the units are not mixed.
-module tb_access_reset;
+module tb_access_reset #(
+  parameter real HALF_CORE = 4.557
+);
 
   localparam int COPIES = 3;
-  localparam realtime HALF_CORE = 4.557;
   localparam realtime HALF_PCLK = 10.0;
   localparam realtime SKEW = 0.001;
   localparam realtime DRIVE = 1.0;
@@ -1254,7 +1255,8 @@ module tb_access_reset;
     for (int edges = 1; edges <= 4; edges++) begin
       caught_write_trial(edges, 1'b0);
     end
-    for (int edges = 1; edges <= 3; edges++) begin
+    // On osc_b a reset ending at core edge 3 comes after the request has fallen
+    for (int edges = 1; edges <= (HALF_CORE < 5.0 ? 3 : 2); edges++) begin
       caught_write_trial(edges, 1'b1);
     end
     for (int offset = -10; offset <= 20; offset += 5) begin
