@@ -78,7 +78,9 @@ DRC and LVS                    clean, with the kit's extra DRC rules
 
 Its complete sign-off run gave ``SIGNOFF PASS haboob_ecr: 30 passed`` on
 commit 4b67924, whose figures ``runs/signoff.csv`` holds (record Merged
-symbols and the clock's rise and fall, run 30).
+symbols and the clock's rise and fall, run 30). ``make signoff`` on commit
+d380c57, whose RTL differs only in comments, synthesized the same netlist,
+kept every later stage and gave the same verdict and figures.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

@@ -16,8 +16,12 @@ oscillators through a glitch-free switch, with full scan.
 and every own script of `make signoff` passes on it. Run 30 is release 1.4's
 strip laid out anew from the RTL with a symbol that takes the samples of an
 ignored start dropped, and with the clock tree stage's inverter pairs that
-bring the rise and fall difference to 29.5 ps at worst. The release notes
-name each release by its commit and give its runs.
+bring the rise and fall difference to 29.5 ps at worst. `make signoff` on
+commit d380c57, whose RTL differs from 4b67924 only in comments, gave the
+same synthesized netlist, so every later stage was kept, and again SIGNOFF
+PASS (30 checks) with the same figures, its switch test passing at both
+corners. The release notes name each release by its commit and give its
+runs.
 
 ![Routed layout, run 30](runs/layout.png)
 
