@@ -56,7 +56,7 @@ VIEWS := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(MODELS) $(VIEW_DIR)/$(T
 	$(foreach corner,$(CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef) \
 	$(foreach mode,$(MODES),$(VIEW_DIR)/$(TOP).$(mode).sdc)
 
-.PHONY: all synth floorplan pdn place scan spares cts hold route eco final views views-update gds signoff clocks-cts clocks-route switch-test switch-sweep ci unit cases proofs shift-gates clean FORCE
+.PHONY: all synth floorplan pdn place scan spares cts hold route eco final views views-update gds signoff clocks-cts clocks-route switch-test switch-sweep antenna antenna-cases ci unit cases proofs shift-gates clean FORCE
 all: final views
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -262,16 +262,25 @@ switch-sweep: $(SWITCH_SDF)
 	@BUILD=$(BUILD) $(PYTHON) tests/switch/sweep --jobs $(SWEEP_JOBS) $(if $(SWEEP_OFFSETS),--offsets $(SWEEP_OFFSETS)) \
 		| tee $(BUILD)/switch/sweep.log
 
+# Strict antenna check of the final layout, with the SRAMs' own metal and
+# gates. It takes most of an hour on one core.
+antenna: $(FINAL_GDS)
+	scripts/antenna_strict $(FINAL_GDS) $(TOP) $(BUILD)/antenna
+
+antenna-cases:
+	BUILD=$(BUILD) tests/antenna/run
+
 # Sign-off
 # The layout and its views are built first, then the clock reports and own
 # scripts run on it, then the complete sign-off run with --record, with the
-# two switch simulations beside it.
+# two switch simulations and the strict antenna check beside it.
 SIGNOFF_CORES ?= 8
 signoff:
 	@status=0; \
 	$(MAKE) final views || exit 1; \
 	mkdir -p $(BUILD)/switch; \
 	$(MAKE) switch-test > $(BUILD)/switch/make.log 2>&1 & switch=$$!; \
+	$(MAKE) antenna > $(BUILD)/antenna.log 2>&1 & antenna=$$!; \
 	$(MAKE) clocks-route || status=1; \
 	tests/fourstate/run || status=1; \
 	tests/proofs/run || status=1; \
@@ -285,6 +294,8 @@ signoff:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff || status=1; \
 	wait $$switch || status=1; \
 	cat $(BUILD)/switch/make.log; \
+	wait $$antenna || status=1; \
+	cat $(BUILD)/antenna.log; \
 	exit $$status
 
 # Continuous integration
@@ -295,7 +306,7 @@ signoff:
 CI := $(BUILD)/ci
 CI_PART := scripts/ci_part run $(CI)
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_PARTS := place early floorplan fourstate proofs shift-gates short-symbol-mutants signoff
+CI_PARTS := place early floorplan fourstate proofs shift-gates antenna-cases short-symbol-mutants signoff
 
 ci:
 	@rm -rf $(CI)
@@ -305,6 +316,7 @@ ci:
 	{ $(CI_PART) fourstate tests/fourstate/run; \
 		$(CI_PART) proofs tests/proofs/run; \
 		$(CI_PART) shift-gates tests/shift_gates/run; \
+		$(CI_PART) antenna-cases "BUILD=$(BUILD) tests/antenna/run"; \
 		$(CI_PART) short-symbol-mutants "BUILD=$(BUILD) tests/short_symbol/run"; } & \
 	{ $(CI_PART) signoff "signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j 3 --out $(BUILD)/signoff-ci"; } & \
 	wait

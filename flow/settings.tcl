@@ -141,6 +141,10 @@ set detail_min_layer Metal1
 set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
+# Rows that the SRAM input diodes may take below the halo, and how far a
+# diode may stand from its pin before it goes to the next row, in um
+set sram_diode_rows 4
+set sram_diode_reach 6.0
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set detail_iterations 30
