@@ -7,7 +7,7 @@ south. This note gives the chip team what it needs to place, power, clock,
 time and test the block. The ports and registers are described in the
 interface description, and the design in the specification.
 
-The delivered layout is run 30, release 1.5, in the compact strip of
+The delivered layout is run 32, release 1.6, in the compact strip of
 section Outline and pins, with its LEF and timing models in ``views``.
 Sections that give run 23's figures describe release 1.1's longer strip,
 whose clock structure, grid, pin order and interfaces the compact strip
@@ -67,6 +67,12 @@ Each input drives one buffer or multiplexer, and ``osc_a_clk`` and ``pclk``
 also an antenna diode. ``apb_penable`` and 26 bits of ``apb_pwdata`` reach
 no cell, so their gate area is 0. Outputs are driven by ``sg13g2_buf_1``,
 ``sg13g2_buf_4`` or ``sg13g2_buf_8``.
+
+Inside the block, every SRAM input has an antenna diode in the rows beside
+its pin, and every cell input that an SRAM output drives has one beside
+its cell. ``make antenna`` checks the block's GDS with the SRAMs' own
+metal and gates, counting a diode for a metal layer only when that layer
+or a lower one joins it, and run 32 has no gate over the ratio of 200.
 
 Metal and cut areas below are summed over the layers. The figures are run 23's.
 
@@ -371,16 +377,16 @@ ns (7.5 ``osc_a`` periods) when both resets meet a switch's clock stop
 =============================================== ================================================ ======
 Netlist switch test                             Result                                           Run
 =============================================== ================================================ ======
-Shortest phase on the core clock and its ports  4.530 ns at the root, 4.551 ns at ``rx_clk``     30
-                                                and 4.554 ns at ``tx_clk`` at the slow corner,
-                                                each a low phase, and 4.547, 4.550 and 4.556
+Shortest phase on the core clock and its ports  4.530 ns at the root, 4.550 ns at ``rx_clk``     32
+                                                and 4.555 ns at ``tx_clk`` at the slow corner,
+                                                each a low phase, and 4.548, 4.550 and 4.557
                                                 ns at the fast corner, limit 4.5 ns
-Framing regained after each switch              within 25,374 cycles at both corners,            30
+Framing regained after each switch              within 25,374 cycles at both corners,            32
                                                 limit 80,000
-Switch in the first cycles after a core reset   passes                                           30
+Switch in the first cycles after a core reset   passes                                           32
 alone
-Switch requested as a symbol start arrives      passes                                           30
-Switch in the first cycles after an APB reset   passes, the write completes with ``apb_pslverr`` 30
+Switch requested as a symbol start arrives      passes                                           32
+Switch in the first cycles after an APB reset   passes, the write completes with ``apb_pslverr`` 32
 alone                                           low
 =============================================== ================================================ ======
 
@@ -398,8 +404,8 @@ that margin over the period. For ``osc_a_clk`` it is
 ============= =========== ============================ ====================== ======
 Oscillator    Period (ns) Shortest phase in the test   Duty cycle at the pad  Run
 ============= =========== ============================ ====================== ======
-``osc_a_clk`` 9.114583    4.530 ns, low, root          49.67% to 50.33%       30
-``osc_b_clk`` 10.416667   5.178 ns, low, root          43.49% to 56.51%       30
+``osc_a_clk`` 9.114583    4.530 ns, low, root          49.67% to 50.33%       32
+``osc_b_clk`` 10.416667   5.178 ns, low, root          43.49% to 56.51%       32
 ============= =========== ============================ ====================== ======
 
 Both phases are the slow corner's, and both are low phases at the root,
@@ -407,8 +413,8 @@ whose falling edge leaves the switch's combiner late (clock tree chapter,
 Rise and fall). They come from the clock tree's rise and fall difference
 and not from the switch, and in runs 23, 29 and 30 they were the same at
 all eight ``osc_b`` offsets of ``make switch-sweep``. At the fast corner they
-are 4.547 and 5.198 ns, also low phases at the root, which allow 49.48% to
-50.52% and 43.30% to 56.70%. ``make switch-sweep`` prints the same figures
+are 4.548 and 5.197 ns in run 32, also low phases at the root, which
+allow 49.47% to 50.53% and 43.31% to 56.69%. ``make switch-sweep`` prints the same figures
 from its own runs.
 
 The range for ``osc_a_clk`` is much narrower than the 45% to 55% that board
@@ -520,12 +526,12 @@ as sign-off's own extraction does.
 Open items at hand-off
 ----------------------
 
-This item matters to the chip. The block has no miss in run 30.
+This item matters to the chip. The block has no miss in run 32.
 
 =============================================== ================================================ ======
 Item                                            Figure                                           Run
 =============================================== ================================================ ======
-Duty cycle of ``osc_a_clk`` at its pad          49.67% to 50.33%, from the switch test           30
+Duty cycle of ``osc_a_clk`` at its pad          49.67% to 50.33%, from the switch test           32
 =============================================== ================================================ ======
 
 Outline and pins

@@ -6,6 +6,8 @@ Each release is named by the commit that holds it.
 ============ ============ ==================================================
 Release      Commit       Layout
 ============ ============ ==================================================
+1.6          2ba42f1      run 32, release 1.5 with antenna diodes at the
+                          SRAMs
 1.5          4b67924      run 30, release 1.4 with merged symbols dropped
                           and the clock's rise and fall within 40 ps
 1.4          285627a      run 29, release 1.3's strip with short symbols
@@ -35,6 +37,58 @@ the netlist switch test run on the final netlist, the switch test at one
 start offset in ``make signoff`` and at eight in ``make switch-sweep``.
 The RTL was frozen at commit 8ca1666, and the four changes since are given
 with their reasons in the record RTL freeze.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's netlist laid out anew as run 32, with an
+antenna diode on every SRAM input and beside every cell input that an
+SRAM output drives. The RTL, the constraints and the views' pins are
+release 1.5's. It is built by ``make final`` and ``make views`` and signed
+off by ``make signoff``. Release 1.5 (run 30) builds at commit 197efa3.
+
+Changes since 1.5
+~~~~~~~~~~~~~~~~~
+
+* The route stage puts 1,716 diodes on the SRAM inputs, in the rows just
+  outside the halo beside each pin, and 352 beside the read registers that
+  the SRAMs drive, ahead of the global route. It then repairs slew and load
+  again, since the diodes load the write mask nets (record Antenna diodes
+  at the SRAMs).
+* ``make antenna`` checks the GDS with the SRAMs' own metal and gates,
+  counting a diode for a metal layer only when that layer or a lower one
+  joins it, and ``make signoff`` runs it. Run 32 has no gate over the ratio
+  of 200, while run 30, rebuilt, has four SRAM inputs over it on Metal3, at
+  203 to 242.
+
+============================== =====================================================
+Item                           Run 32
+============================== =====================================================
+setup, slow corner             func8 +0.340 ns, func7 +1.439 ns, shift +12.92 ns
+hold, every mode and corner    +0.019 ns at worst (fast corner)
+core clock insertion and skew  2.328 ns and 0.436 ns (func8, slow corner)
+rise minus fall at any sink    29.9 ps at worst (func8, slow corner)
+port skew, shift               0.929 ns, limit 1.2
+netlist switch test            five switches pass at the slow and fast corners,
+                               shortest phase 4.530 ns, framing within 25,374
+                               cycles
+static IR drop                 0.382% (4.58 mV), on 39.21 mW
+DRC and LVS                    clean, with the kit's extra DRC rules
+strict antenna check           no gate over the ratio of 200
+============================== =====================================================
+
+Its complete sign-off run in ``make signoff`` gave ``SIGNOFF PASS
+haboob_ecr: 30 passed`` on commit 2ba42f1, whose figures
+``runs/signoff.csv`` holds, and every own script of ``make signoff``
+passed (record Antenna diodes at the SRAMs, run 32). The switch test at
+eight ``osc_b`` offsets was not run on it.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Release 1.5's layout breaks the antenna rule at four SRAM inputs, as
+  above. Use release 1.6's.
+* The known limitations of release 1.5 below still hold.
 
 Release 1.5
 -----------

@@ -1248,6 +1248,11 @@ middle gap and utilization     ``make ci`` and ``make signoff``   compact settin
 the compact pin places         ``scripts/check_lef_pins.py`` with run 23's LEF held to the compact
                                its section of the notes           table, ``rx_clk`` 40.32 um off
 GDS equal but for its dates    ``scripts/gds_digest.py``          a stream cut after 1,000 bytes
+no gate over the antenna       ``scripts/antenna_strict`` in      ``tests/antenna/run``'s gate on 100 um of
+ratio in the GDS, the SRAMs'   ``make antenna`` and               Metal3 (314), and the same gate with a
+own metal and gates included   ``make signoff``, held by          diode that only Metal4 joins (316), which
+                               ``tests/antenna/run`` in           the kit's deck passes. Run 30 rebuilt,
+                               ``make ci``                        whose four SRAM inputs reach 203 to 242
 ============================== ================================== ===========================================
 
 Weaknesses
@@ -1260,6 +1265,12 @@ Weaknesses
   rebuilt byte for byte. Rebuilt layouts are compared by the DEF and by
   ``scripts/gds_digest.py``, which hashes the GDS with its dates cleared.
 
+* The strict antenna check gives each gate over the limit by its place
+  and the cell that holds it, not by pin or net. It runs on the whole GDS
+  only in ``make antenna`` and ``make signoff``, about 10 minutes on one
+  core, and ``make ci`` runs it on the three small layouts alone. Its
+  deck is the kit's, edited at run time by three substitutions, and it
+  stops when any of them no longer matches.
 * The spare cell report traces each spare flop's clock and reset pins up
   through buffers, inverters and clock gates to the core clock's root and
   ``core_reset_n``. It compares the chained spare flops' scan connections

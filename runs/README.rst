@@ -43,6 +43,8 @@ Run Taps     Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area 
 28  12       sign-off [#]_    +0.327    0.000     +0.045    0        0     2,409,160 (72%)   :doc:`compact`
 29  12       sign-off [#]_    +0.284    0.000     +0.043    0        0     2,557,119 (76%)   :doc:`short_symbols`
 30  12       sign-off [#]_    +0.311    0.000     +0.018    0        0     2,551,870 (76%)   :doc:`merged_symbols`
+31  12       sign-off [#]_    +0.226    0.000     +0.039    0        0     2,563,156 (76%)   :doc:`sram_diodes`
+32  12       sign-off [#]_    +0.340    0.000     +0.019    0        0     2,564,357 (76%)   :doc:`sram_diodes`
 === ======== ================ ========= ========= ========= ======== ===== ================= ========================
 
 .. [#] Stopped after the timing report on two unconstrained endpoints, the
@@ -115,11 +117,17 @@ Run Taps     Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area 
    symbols dropped, and the clock tree stage's inverter pairs at the heads
    of local trees, built by ``make final`` and signed off in ``make
    signoff``.
+.. [#] Run 30's netlist with antenna diodes at every SRAM input and
+   beside every gate that an SRAM output drives. Sign-off failed on the
+   slew of eight write mask pins and on the views, which were run 30's.
+.. [#] Release 1.6: run 31 with slew and load repaired again after the
+   diodes, built by ``make final`` and signed off in ``make signoff``.
 
-``signoff.csv`` holds run 30's main figures, written by ``signoff run
+``signoff.csv`` holds run 32's main figures, written by ``signoff run
 signoff/haboob_ecr.toml --record``. Runs 12 to 14 ran the clock tree stage and later ones from run 11's scan
 database, with timing on placement parasitics, except for runs 12 and 13,
-whose figures are from global route. Run 30 is the current layout, release 1.5. Run 29, release 1.4, builds at
+whose figures are from global route. Run 32 is the current layout, release 1.6. Run 30, release 1.5, builds at
+commit 197efa3, and run 29, release 1.4, at
 commit faa2d9d, and runs 23, 24 and 28, the layouts of releases 1.1 to
 1.3, at commit b81b5be.
 Run 7 was the first routed. Run 5's core, 4,116.0 x
@@ -134,7 +142,8 @@ Module                        From                   To                         
 ``ecr_equalizer`` multiplier  ``imaginary_saved``    ``delayed_result``             -0.006
 ============================= ====================== ============================== ==========
 
-:doc:`hand_off_views` puts antenna figures on the LEF pins and takes the
+:doc:`sram_diodes` puts antenna diodes at the SRAMs and checks the GDS
+with the SRAMs' own metal. :doc:`hand_off_views` puts antenna figures on the LEF pins and takes the
 model writer's forwarded clock tables without a path out of the timing
 models. :doc:`switch_sweep` runs the netlist switch test at eight start offsets of
 the two oscillators on runs 22 and 23. :doc:`decap` traces the Metal1 spacing fault of decap cells on a copy of

@@ -11,46 +11,44 @@ hard macro in IHP SG13G2 with six 1024x64 single-port SRAMs, clocked at
 109.714 MHz (8 MHz channels) or 96 MHz (7 MHz channels) from two board
 oscillators through a glitch-free switch, with full scan.
 
-**SIGNOFF PASS on release 1.5 (run 30)** in func8, func7 and shift, from
-`make signoff` on commit 4b67924, whose figures `runs/signoff.csv` holds,
-and every own script of `make signoff` passes on it. Run 30 is release 1.4's
-strip laid out anew from the RTL with a symbol that takes the samples of an
-ignored start dropped, and with the clock tree stage's inverter pairs that
-bring the rise and fall difference to 29.5 ps at worst. `make signoff` on
-commit d380c57, whose RTL differs from 4b67924 only in comments, gave the
-same synthesized netlist, so every later stage was kept, and again SIGNOFF
-PASS (30 checks) with the same figures, its switch test passing at both
-corners. The release notes name each release by its commit and give its
-runs.
+**SIGNOFF PASS on release 1.6 (run 32)** in func8, func7 and shift, from
+`make signoff` on commit 2ba42f1, whose figures `runs/signoff.csv` holds,
+and every own script of `make signoff` passes on it. Run 32 is release
+1.5's netlist laid out anew with an antenna diode on every SRAM input and
+beside every gate that an SRAM output drives, so that the GDS, with the
+SRAMs' own metal and gates, has no gate over the antenna ratio of 200 in
+`make antenna`. The release notes name each release by its commit and give
+its runs.
 
-![Routed layout, run 30](runs/layout.png)
+![Routed layout, run 32](runs/layout.png)
 
-Routed layout of run 30 (3,307.68 x 1,047.06 um die): three SRAM columns,
+Routed layout of run 32 (3,307.68 x 1,047.06 um die): three SRAM columns,
 north in R0 and south mirrored, with their pin edges facing the central
 channel where the logic and the clock trunk sit.
 
 ## Targets and results
 
-| Target | Specification | Release 1.5, run 30 |
+| Target | Specification | Release 1.6, run 32 |
 |---|---|---|
 | Cells | about 42,000, first estimated at 31,000 | 42,373 after synthesis, 900 spare cells with every spare flop on a chain |
 | Canceller span | 12 to 48 taps | 12 taps, 1.3 us |
 | Throughput | at most 12 cycles per sample | 12.0 (bench `workload`) |
 | Input-to-output delay | at most 4 symbol periods, constant | 67,200 cycles in every guard, 2.652 symbol periods at guard 1/32 (bench `workload`, `guards`, `drift`), also around dropped short and merged symbols (`both_resets`) |
 | Equalized MER, one -6 dB echo up to 56 us | 30 dB (plan) | at least 34.5 dB with CANCELLER's ADAPT 0 (model estimate, `model/mer_study.py`). At CANCELLER's reset value tap noise limits it to about 27 dB at 12 taps and about 6 dB less at 48 |
-| Utilization | 52% at the start | 66.6% at floorplan on the compact strip's 3,288 x 1,024 um core, 71.8% placed, 75.8% at sign-off with the SRAMs, tree and spares |
-| Setup, slow corner | no negative slack in func8, func7, shift | func8 +0.311 ns, func7 +1.375 ns, shift +14.91 ns |
-| Hold, slow, typical and fast corners | no negative slack in every mode | +0.018 ns at worst, fast corner |
-| Core clock insertion, slow corner with OCV | at most 2.7 ns | 2.361 ns in func8, 2.311 ns in func7 |
-| Core clock skew, slow corner | at most 0.6 ns | 0.393 ns, and shift port skew 0.956 ns against 1.2 |
-| Rise and fall difference, func8 and func7 | at most 40 ps at every corner (plan) | slow 29.5 ps in func8 and 27.4 ps in func7, typical 24.5 and 26.3 ps, fast 14.7 and 16.9 ps |
-| Netlist switch test | no core pulse under 4.5 ns, framing within 80,000 cycles | five switches pass at the slow and fast corners, and at eight `osc_b` offsets at the slow corner, shortest phase 4.530 ns, framing within 25,374 cycles |
+| Utilization | 52% at the start | 66.6% at floorplan on the compact strip's 3,288 x 1,024 um core, 71.8% placed, 76.1% at sign-off with the SRAMs, tree, spares and diodes |
+| Setup, slow corner | no negative slack in func8, func7, shift | func8 +0.340 ns, func7 +1.439 ns, shift +12.92 ns |
+| Hold, slow, typical and fast corners | no negative slack in every mode | +0.019 ns at worst, fast corner |
+| Core clock insertion, slow corner with OCV | at most 2.7 ns | 2.328 ns in func8, 2.278 ns in func7 |
+| Core clock skew, slow corner | at most 0.6 ns | 0.436 ns, and shift port skew 0.929 ns against 1.2 |
+| Rise and fall difference, func8 and func7 | at most 40 ps at every corner (plan) | slow 29.9 ps in func8 and 27.7 ps in func7, typical 24.5 and 26.1 ps, fast 13.7 and 15.9 ps |
+| Netlist switch test | no core pulse under 4.5 ns, framing within 80,000 cycles | five switches pass at the slow and fast corners, shortest phase 4.530 ns, framing within 25,374 cycles. The sweep at eight `osc_b` offsets last ran on run 30 |
 | Global route overflow | none | none |
 | Detailed route violations | none | 0, no antenna net |
+| Antennas in the GDS, SRAM metal and gates included | kit's ratio of 200 | no gate over it (`make antenna`), with 2,068 diodes at the SRAMs |
 | DRC, kit deck with its extra rules | no violation | none, and LVS clean |
-| Static IR drop, typical corner | 3% per rail | 0.399% at worst (4.78 mV on VDD), on 39.16 mW |
+| Static IR drop, typical corner | 3% per rail | 0.382% at worst (4.58 mV on VDD), on 39.21 mW |
 | Grid layers | Metal1 rails, Metal5 and TopMetal1 | Metal1 rails, Metal5 straps over rails of their own net, TopMetal1 straps |
-| Decap | in the free sites | 46,109 cells, 1,422 pF (estimate) |
+| Decap | in the free sites | 45,114 cells, 1,390 pF (estimate) |
 
 The skew includes the SRAM clock pins' 0.2 ns lead. DRC holds the SRAMs as
 the kit's black boxes and leaves density to the chip. The IR drop rests on
@@ -78,7 +76,8 @@ Closed:
 - the self-checking top-level bench (twelve runs, all passing, with short symbols, starts on the first useful sample, a full playout queue and merged symbols), sign-off's mutant draw (29 of 30 and 20 of 20 control mutants caught), and unit benches
 - the constraints of func8, func7 and shift, and the flow from synthesis to GDS, spare cells and decap included
 - the hand-off views, the scan shift simulation and the netlist switch test on the final netlist
-- release 1.5's RTL mend and its bench tests, the clock's rise and fall difference within the plan's 40 ps, and run 30 signed off
+- release 1.5's RTL mend and its bench tests, and the clock's rise and fall difference within the plan's 40 ps
+- release 1.6's antenna diodes at the SRAMs, the strict antenna check of the GDS with its test layouts, and run 32 signed off
 
 Open in sign-off: nothing.
 
@@ -90,13 +89,15 @@ Open, with no sign-off item behind them (see [Haboob-ECR releases](doc/release.r
 - The SHORT_SYMBOL mutant script's mutants 3 and 12 are caught only by the framer's unit bench, and `both_resets` ends at 5.86 ms of its 6 ms simulated-time limit.
 - The clocking unit benches' run script reports its three Icarus switch runs as failed, since it still expects both switch enables unknown at power-up.
 - The bench's two oscillator processes repeat each other.
+- The strict antenna check names each gate over the limit by its place and cell, not by pin or net, and checks the whole GDS only in `make antenna` and `make signoff`.
 
 The documents are in `doc/`: the design specification with its design
 review, the interface, the integration notes, the release notes, the
 top-level verification and the system model. The run table and the record
 of each run that decided something are in `runs/`.
 
-Release 1.4 (run 29) builds at commit faa2d9d, and releases 1.1 to 1.3
+Release 1.5 (run 30) builds at commit 197efa3, release 1.4 (run 29) at
+commit faa2d9d, and releases 1.1 to 1.3
 build and sign off with `make signoff` at commit b81b5be. Release 1.2's metal-only change, its patches and its scripts stay
 in `eco/short_symbol`, outside the build and CI, and run at that commit.
 
@@ -111,11 +112,12 @@ missing (make, gawk and NumPy among them) and runs `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | in three lines side by side: the flow through placement, `signoff run --early` on the placed database and the floorplan check; the four-state start-up, the proofs, the shift gate check and the SHORT_SYMBOL mutants; and sign-off's lock, design, bench, coverage and mutant checks. On a clean clone of 4b67924 with an empty `HOME`, `.ci/run` passed all 8 parts in about 21 minutes, the SHORT_SYMBOL mutants taking 20 |
+| `make ci` | in three lines side by side: the flow through placement, `signoff run --early` on the placed database and the floorplan check; the four-state start-up, the proofs, the shift gate check, the antenna check's test layouts and the SHORT_SYMBOL mutants; and sign-off's lock, design, bench, coverage and mutant checks. On a clean clone of 4b67924 with an empty `HOME`, `.ci/run` passed all 8 parts in about 21 minutes, the SHORT_SYMBOL mutants taking 20 |
 | `make place` | synthesis, floorplan, power grid, placement |
 | `make final` | spare cells, scan, clock tree, shift hold, routing, the fix-up stage, GDS and the final database |
 | `make views`, `make views-update` | the hand-off views in `build/views` (GDS, LEF, Liberty, netlist, SPEF, SDC), and the copy of the built LEF and Liberty over those in `views/` |
-| `make signoff` | builds the layout and its views, runs our own scripts and the netlist switch test on it, and the complete sign-off run with `--record` |
+| `make signoff` | builds the layout and its views, runs our own scripts, the netlist switch test and the strict antenna check on it, and the complete sign-off run with `--record` |
+| `make antenna`, `make antenna-cases` | the strict antenna check on the final GDS, SRAM metal and gates included (about 10 minutes on one core), and the same check held to three small generated layouts |
 | `make switch-test`, `make switch-sweep` | the netlist switch test at the slow and fast corners, and at eight `osc_b` offsets (the sweep is not part of `make signoff`) |
 | `make short-symbol-mutants` | the fourteen SHORT_SYMBOL and merged-symbol mutants through the bench |
 | `make unit`, `make proofs`, `make shift-gates` | the unit benches under `tests/unit/`, the proof that mutant 28 is equivalent, and the bench's scan run with every clock gate checked open |
