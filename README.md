@@ -112,7 +112,7 @@ missing (make, gawk and NumPy among them) and runs `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | in three lines side by side: the flow through placement, `signoff run --early` on the placed database and the floorplan check; the four-state start-up, the proofs, the shift gate check, the antenna check's test layouts and the SHORT_SYMBOL mutants; and sign-off's lock, design, bench, coverage and mutant checks. On a clean clone of 4b67924 with an empty `HOME`, `.ci/run` passed all 8 parts in about 21 minutes, the SHORT_SYMBOL mutants taking 20 |
+| `make ci` | in three lines side by side: the flow through placement, `signoff run --early` on the placed database and the floorplan check; the four-state start-up, the proofs, the shift gate check, the antenna check's test layouts and the SHORT_SYMBOL mutants; and sign-off's lock, design, bench, coverage and mutant checks. On a clean clone of 67a5428 with an empty `HOME`, `.ci/run` passed all 9 parts in about 19 minutes, the SHORT_SYMBOL mutants taking 18 |
 | `make place` | synthesis, floorplan, power grid, placement |
 | `make final` | spare cells, scan, clock tree, shift hold, routing, the fix-up stage, GDS and the final database |
 | `make views`, `make views-update` | the hand-off views in `build/views` (GDS, LEF, Liberty, netlist, SPEF, SDC), and the copy of the built LEF and Liberty over those in `views/` |
